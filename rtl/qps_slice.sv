@@ -204,13 +204,26 @@ module qps_slice #(
   // chains are stitched in the flow
   assign scan_out = 8'd0;
 
+`ifndef SYNTHESIS
   // upstream stop rule
   logic up_live;
 
   assign up_live = up_valid && !(up_meta[12:11] == 2'd0 && !up_meta[15] && !up_meta[14] && !up_meta[13]);
 
-  for (genvar s = 0; s < 8; s++) begin : stop_rule
-    assert property (@(posedge clk) disable iff (reset) !(up_live && up_meta[2:0] == 3'(s) && $past(up_stall[s], 4)));
+  // The stall history is arbitrary until the first reset, so the check
+  // starts with it.
+  logic checks_live = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_live <= 1'b1;
+    end
   end
+
+  for (genvar s = 0; s < 8; s++) begin : stop_rule
+    assert property (@(posedge clk) disable iff (reset || !checks_live)
+      !(up_live && up_meta[2:0] == 3'(s) && $past(up_stall[s], 4)));
+  end
+`endif
 
 endmodule

@@ -245,8 +245,20 @@ module qps_stall_buffer (
 
   assign read_meta = read_word[31:0];
 
-  for (genvar s = 0; s < 8; s++) begin : depth_check
-    assert property (@(posedge clk) disable iff (reset) backlog[s] <= 5'd16);
+`ifndef SYNTHESIS
+  // Store state is arbitrary until the first reset, so the check starts
+  // with it.
+  logic checks_live = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_live <= 1'b1;
+    end
   end
+
+  for (genvar s = 0; s < 8; s++) begin : depth_check
+    assert property (@(posedge clk) disable iff (reset || !checks_live) backlog[s] <= 5'd16);
+  end
+`endif
 
 endmodule
