@@ -110,13 +110,11 @@ foreach corner $corners {
 link_design qps_top
 
 # parasitics, each slice's under its instance
-# A layout whose cell names hold a slash gets a SPEF with another divider,
-# which the reader must be told.
-proc read_parasitics {file corner args} {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
-  read_spef -corner $corner {*}$args $file
-  sta::set_path_divider /
-}
+# A read with -corner replaces the corner's parasitics, so the top's SPEF is
+# read that way and each slice's is added to the same set by its name. The
+# SPEF files give '|' as divider because cell names hold a slash. Against a
+# Verilog netlist those are flat names, which a read under -path splits at
+# the slash, so each slice is read from a copy with the slash escaped.
 set slices {}
 foreach cell [get_cells *] {
   if {[get_property $cell ref_name] eq "qps_slice"} {
@@ -127,19 +125,53 @@ set slices [lsort $slices]
 result [expr {[llength $slices] == 4}] "$mode: [llength $slices] slices linked ([join $slices {, }])"
 foreach corner $corners {
   set kit_corner [string toupper $corner]
-  read_parasitics $top_out/parasitics/$kit_corner.spef $corner
+  read_spef -corner $corner $top_out/parasitics/$kit_corner.spef
+  set copy $out/${kit_corner}_slice_escaped.spef
+  exec sed {/^\*NAME_MAP/,$ s#/#\\/#g} $slice_out/parasitics/$kit_corner.spef > $copy
   foreach slice $slices {
-    read_parasitics $slice_out/parasitics/$kit_corner.spef $corner -path $slice
+    read_spef -name $corner -path $slice $copy
   }
 }
 
+# A driver whose net has no load, such as an unread input port or an unused
+# register file output, has no wire and so no parasitics: it is counted apart.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
+set unannotated -1
+set partial -1
 regexp {Found (\d+) unannotated} $annotation -> unannotated
 regexp {Found (\d+) partially} $annotation -> partial
-result [expr {$unannotated == 0 && $partial == 0}] \
-  "$mode: parasitics for every driver ($unannotated without, $partial in part)"
+set unloaded 0
+set loaded {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {[llength $driver]} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set driver [get_ports -quiet $name]
+    set net [get_nets -quiet $name]
+  }
+  set loads 0
+  if {[llength $net]} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {[llength $driver] && $loads == 0} {
+    incr unloaded
+  } else {
+    lappend loaded $name
+  }
+}
+result [expr {$unannotated >= 0 && $partial == 0 && [llength $loaded] == 0}] \
+  "$mode: parasitics for every driver with a load ([llength $loaded] without, $partial in part, $unloaded drivers without a load)"
+foreach name [lrange $loaded 0 9] {
+  puts "  no parasitics: $name"
+}
 
 # constraints, with the tree built
 set ::clock_tree_built 1
