@@ -48,5 +48,5 @@ signoff:
 	status=0; \
 	signoff run signoff/qps_slice.toml --out $(BUILD)/signoff/qps_slice -j 8 || status=1; \
 	signoff run signoff/qps_top.toml --out $(BUILD)/signoff/qps_top -j 8 || status=1; \
-	$(MAKE) -k xprop scan-shift flat-timing targets checks-cases || status=1; \
+	$(MAKE) -k xprop scan-shift flat-timing targets checks-cases ir-maps || status=1; \
 	exit $$status

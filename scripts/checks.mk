@@ -2,7 +2,7 @@
 CHECKS := $(BUILD)/checks
 checks_latest = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[3-6]_*.odb)))
 
-.PHONY: xprop scan-shift flat-timing targets checks-cases
+.PHONY: xprop scan-shift flat-timing targets checks-cases ir-maps
 
 # four-state simulation from unknown inputs through reset, RTL and final netlists
 xprop:
@@ -38,3 +38,14 @@ checks-cases:
 	! TARGETS_OUT=$(CHECKS)/cases/targets TARGETS_qps_slice=$(CHECKS)/cases/targets_slvt.odb \
 		openroad -no_init -exit scripts/targets.tcl >> $(CHECKS)/cases/targets_slvt.log 2>&1
 	grep -E '^qps_slice +SLVT cells .* FAIL$$' $(CHECKS)/cases/targets_slvt.log
+
+# IR maps for doc/grid.rst from both levels' signoff runs, at 1.25 times peak
+ir-maps:
+	for net in VDD VSS; do \
+		lower=$$(echo $$net | tr A-Z a-z); \
+		python3 scripts/ir_map.py $(BUILD)/signoff/qps_top/ir/$$net.voltage.csv $$net 0.7 1.25 2.25 \
+			doc/grid_ir_$$lower.png "$$net x1.25" || exit 1; \
+		python3 scripts/ir_map.py $(BUILD)/signoff/qps_slice/ir/$$net.voltage.csv $$net 0.7 1.25 0.75 \
+			doc/grid_ir_slice_$$lower.png "$$net x1.25" || exit 1; \
+	done
+

@@ -269,7 +269,8 @@ if {$stage >= 5 && [file tail $database] ne "5_1_grt.odb"} {
   row "routing layers" "routed database" "[file tail $database] is not routed" 0
 }
 
-# clock arrival at the port registers, from placement parasitics
+# clock arrival at the port registers, from the stage's extracted parasitics
+# or else from placement
 if {$stage < 4} {
   row "port register clock" "after the tree" "[file tail $database] has no clock tree" 0
   finish
@@ -286,11 +287,22 @@ if {$level eq "qps_top"} {
 source flow/common/parasitics.tcl
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+set spef [file rootname $database].spef
+if {[file exists $spef]} {
+  puts "parasitics $spef"
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
+foreach corner $corners {
+  sta::worst_slack_scene [sta::find_scene $corner] max
+}
 
 # Port registers: every port is captured in or driven by a flip-flop, at
-# most behind buffers and inverters.
+# most behind buffers and inverters. Only signal pins lead on: a supply pin
+# would walk the whole supply net, fillers and all.
 proc port_registers {net input} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -303,7 +315,8 @@ proc port_registers {net input} {
       lappend found [$inst getName]
     } elseif {[regexp {^(BUF|INV|HB)} $master]} {
       foreach next [$inst getITerms] {
-        if {[$next isInputSignal] != $input && [$next getNet] ne "NULL"} {
+        set onward [expr {$input ? [$next isOutputSignal] : [$next isInputSignal]}]
+        if {$onward && [$next getNet] ne "NULL"} {
           lappend found {*}[port_registers [$next getNet] $input]
         }
       }
