@@ -288,6 +288,15 @@ h (h + 2) = 10,600 gives h = 102 and w = 104. The first cut is a
 in this section rests on the cell count and cell size estimates, and the
 outline is refitted from the measured slice area at RTL freeze.
 
+At RTL freeze the scan netlist of the slice holds 5,458 um2 of cells and
+1,405 um2 of macros. In the first routed slice, sized at 54% of that area,
+repair, the clock tree and hold buffers brought the utilization to 55.9%
+placed and 60.7% routed, so the core is now sized at 50% of the scan
+netlist's area, for about 52% placed and 56% routed. That gives a
+118.4 x 116.4 um core and a 122.7 x 120.7 um slice with its 2.16 um margin,
+and ``flow/top/floorplan.tcl`` derives the die and the notch from the slice's
+abstract by the relations above.
+
 Regions
 ~~~~~~~
 

@@ -114,7 +114,7 @@ diagnosis and the fix of each run.
      - 0
      - 0
      - cells 1,551 um2
-   * - top with the slice's final views
+   * - ``top_08_final_views``
      - global route
      - +54.0 ps
      - 0
@@ -122,7 +122,7 @@ diagnosis and the fix of each run.
      - 0
      - not run
      - slices within 16.3 ps of the mean
-   * - top with the slice's final views
+   * - ``top_08_final_views``
      - detailed route, fill, ECO, final, GDS
      - +82.8 ps
      - 0
@@ -130,12 +130,29 @@ diagnosis and the fix of each run.
      - 0
      - 0
      - cells 1,575 um2; slices within 16.5 ps of the mean
+   * - ``top_09_signoff``, first run
+     - ``signoff run``
+     - +77.7 ps
+     - 0
+     - +3.3 ps
+     - 0
+     - 0
+     - cells 1,574.6 um2
+   * - ``top_09_signoff``, second run
+     - scan segments moved, queue macro M7 straps, ``signoff run``
+     - +83.2 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0
+     - cells 1,577.5 um2
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock
-insertion of 232 ps at SS. The last two rows read ``build/qps_top/5_1_grt.rpt`` and
-``6_final.rpt`` of the rerun with the views of the routed slice (report of
-``flow/top/report.tcl``, extracted parasitics for the final row). No record
-file of that rerun exists yet, and no ``signoff`` run has judged it.
+insertion of 232 ps at SS. The rows of ``top_08_final_views`` read
+``build/qps_top/5_1_grt.rpt`` and ``6_final.rpt`` of the rerun with the views
+of the routed slice (report of ``flow/top/report.tcl``, extracted parasitics
+for the final row). The ``signoff`` rows give that command's figures: 0 router
+violations, and its DRC check on the GDS passed.
 The sort width was settled by the trial synthesis in
 ``sizing_01_sort_keys.rst``.

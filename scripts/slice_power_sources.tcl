@@ -4,7 +4,7 @@
 
 # top grid's M7 straps over the slices (flow/top/grid.tcl): a VDD and a VSS
 # strap in every pitch, the VSS strap one width and one spacing right of VDD
-set pitch 21.6
+set pitch 5.4
 set strap_width 0.544
 set strap_spacing 0.544
 set step 0.054

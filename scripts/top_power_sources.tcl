@@ -2,10 +2,9 @@
 # own M9 straps under its landing.
 #   TOP_ODB=build/qps_top/6_final.odb openroad -no_init -exit scripts/top_power_sources.tcl
 
-# bump array, from the die's lower left corner
-set pitch 50.0
-set first 25.0
-set landing 16.0
+source flow/top/bumps.tcl
+set pitch $bump_pitch
+set landing $bump_landing
 
 read_db $::env(TOP_ODB)
 set block [ord::get_db_block]
@@ -37,14 +36,15 @@ foreach net {VDD VSS} {
   }
 }
 
-# A bump stands wherever its landing lies wholly on the die and off the
-# notch. Bumps alternate between VDD and VSS in both directions.
+# bumps off the notch
 set half [expr {$landing / 2}]
 set bumps {}
-for {set column 0} {$first + $column * $pitch + $half <= $width} {incr column} {
-  for {set row 0} {$first + $row * $pitch + $half <= $height} {incr row} {
-    set x [expr {$first + $column * $pitch}]
-    set y [expr {$first + $row * $pitch}]
+set columns [bump_rows $width]
+set rows [bump_rows $height]
+for {set column 0} {$column < [llength $columns]} {incr column} {
+  for {set row 0} {$row < [llength $rows]} {incr row} {
+    set x [lindex $columns $column]
+    set y [lindex $rows $row]
     if {$x + $half > $notch_x && $y + $half > $notch_y} {
       continue
     }

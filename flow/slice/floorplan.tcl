@@ -27,7 +27,10 @@ foreach inst [$block getInsts] {
 # The core is 2 um wider than it is tall, the shape that fits both arms of the
 # top level's L. The margin is a whole number of rows and of M4 tracks, so that
 # macros flush with the core edge have their pins on track.
-set utilization 0.54
+# Repair, the clock tree and hold buffers add about 4% to the area by
+# placement and 13% by routing, so the core is sized at 50% of the scan
+# netlist's area, which lands near 52% placed and 56% routed.
+set utilization 0.50
 set row_height 0.270
 set site_width 0.054
 set margin 2.160

@@ -36,4 +36,40 @@ write_timing_model -library_name qps_slice_$corner -cell_name qps_slice $build/v
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/views/qps_slice.lef
+
+  # supply pins in pieces
+  # The top level's IR analysis loads a block's current at the centre of each
+  # of its supply pin shapes. Each M6 strap is written as abutting pieces one
+  # M7 pitch long, so that the slice's current enters along its straps as it
+  # does through the top's M7 crossings, not at the slice's centre line.
+  set strap_pitch 5.4
+  set lef [open $build/views/qps_slice.lef]
+  set lines [split [read $lef] \n]
+  close $lef
+  set supply 0
+  set layer ""
+  set written {}
+  foreach line $lines {
+    if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line]} {
+      set supply 1
+    } elseif {[regexp {^\s*END (VDD|VSS)\s*$} $line]} {
+      set supply 0
+    }
+    regexp {^\s*LAYER (\S+) ;} $line -> layer
+    if {$supply && $layer eq "M6" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      set pieces [expr {max(1, round(($x1 - $x0) / $strap_pitch))}]
+      set step [expr {($x1 - $x0) / $pieces}]
+      set left $x0
+      for {set piece 1} {$piece <= $pieces} {incr piece} {
+        set right [expr {$piece == $pieces ? $x1 : round(($x0 + $piece * $step) * 1000) / 1000.0}]
+        lappend written [format "%sRECT  %.3f %s %.3f %s ;" $indent $left $y0 $right $y1]
+        set left $right
+      }
+    } else {
+      lappend written $line
+    }
+  }
+  set lef [open $build/views/qps_slice.lef w]
+  puts -nonewline $lef [join $written \n]
+  close $lef
 }

@@ -10,16 +10,17 @@ global_connect
 
 # top grid
 # M1 and M2 rails, M5 and M6 straps for the top's own cells, M7 straps across
-# the slices' M6 supply pins, and the M8 and M9 mesh under the bumps. M8 and
-# M9 straps are 1.8 um wide, under the decks' 2 um maximum, and 1.2 um apart,
-# over the 1 um that wide metal needs, so that every 16 um bump landing
-# covers two or three straps of its own net.
+# the slices' M6 supply pins, and the M8 and M9 mesh under the bumps. M7 takes
+# the slices' own 5.4 um pitch, so that no point of a slice pin lies more than
+# one pitch from a crossing. M8 and M9 straps are 1.8 um wide, under the
+# decks' 2 um maximum, and 1.2 um apart, over the 1 um that wide metal needs,
+# so that every 16 um bump landing covers two or three straps of its own net.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 5.4
 add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
@@ -38,8 +39,7 @@ define_pdn_grid -name slice -macro -cells qps_slice -voltage_domains CORE
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # queue macros: M5 straps over their M4 supply pins, and M7 straps of their
-# own, because the core's M7 pitch can leave a macro 8.4 um wide with no M7
-# strap of a net over it, and its current then ran up to 20 um along M6
+# own at 4.32 um, two of each net over every macro
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid regfile -layer M7 -width 0.544 -spacing 0.544 -pitch 4.32 -offset 0.5

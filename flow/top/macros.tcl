@@ -15,6 +15,7 @@ for {set i 0} {$i < [$points size]} {incr i} {
   set point [$points get $i]
   if {[$point x] > [$die xMin] && [$point x] < [$die xMax] && [$point y] > [$die yMin] && [$point y] < [$die yMax]} {
     set notch_x [expr {[$point x] / double($dbu)}]
+    set notch_y [expr {[$point y] / double($dbu)}]
   }
 }
 set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
@@ -96,27 +97,41 @@ if {[llength $queue_macros] != 5} {
   error "macros: expected five ingress queue macros, found [llength $queue_macros]"
 }
 
-# The five macros stand in one row along the top edge of T1, from its left
-# side toward the notch, as far from the inside corner as T1 allows: the four
-# data banks first, the metadata macro nearest the ingress pins. They are
-# mirrored so that their pins face the ingress, each with a routing channel
-# at its pin edge. The row is flush with the core's top edge, so no short rows
-# lie above it.
-set pin_channel 6.0
+# The five macros stand in one row across T1, the four data banks first
+# from its left side and the metadata macro nearest the ingress pins, spread
+# evenly over its width. Their 27 mW is the densest load on the top, so the
+# row is centred on the bump row nearest the middle of T1, within half a bump
+# pitch of a VDD and a VSS bump each; along the top edge, 40 um from the
+# nearest bumps, it dropped 2.9%. They are mirrored so that their pins face
+# the ingress, each with a routing channel at its pin edge.
+source flow/top/bumps.tcl
+set edge_channel 6.0
 set site_width 0.054
 set row_height 0.270
 set macro_master [[$block findInst [lindex $queue_macros 0]] getMaster]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
-set macro_y [expr {floor(($core_top - $macro_height) / $row_height) * $row_height}]
-set x [expr {2 * $channel_x + $slice_width}]
-foreach name [lsort -dictionary $queue_macros] {
-  set x [expr {ceil($x / $site_width) * $site_width}]
-  place_macro -macro_name $name -location [list $x $macro_y] -orientation MY
-  set x [expr {$x + $macro_width + $pin_channel}]
+set t1_middle [expr {($notch_y + $core_top) / 2}]
+set row_y [lindex [bump_rows $height] 0]
+foreach y [bump_rows $height] {
+  if {abs($y - $t1_middle) < abs($row_y - $t1_middle)} {
+    set row_y $y
+  }
 }
-if {$x > $notch_x} {
-  error "macros: the queue row ends at $x um, past the notch at $notch_x um"
+set macro_y [expr {round(($row_y - $macro_height / 2) / $row_height) * $row_height}]
+if {$macro_y < $notch_y || $macro_y + $macro_height > $core_top} {
+  error "macros: the queue row at $macro_y um leaves T1"
+}
+set t1_left [expr {2 * $channel_x + $slice_width}]
+set gap [expr {($notch_x - $edge_channel - $t1_left - 5 * $macro_width) / 4}]
+if {$gap < $edge_channel} {
+  error "macros: T1 leaves $gap um between queue macros"
+}
+set x $t1_left
+foreach name [lsort -dictionary $queue_macros] {
+  set x [expr {round($x / $site_width) * $site_width}]
+  place_macro -macro_name $name -location [list $x $macro_y] -orientation MY
+  set x [expr {$x + $macro_width + $gap}]
 }
 
 # rows and taps

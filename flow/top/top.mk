@@ -55,7 +55,7 @@ TOP_TIMING := flow/top/settings.tcl flow/common/libraries.tcl flow/common/parasi
 $(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(call top_stamps,flow/top/floorplan.tcl flow/top/settings.tcl)
 	$(call top_stage,floorplan,2_1_floorplan)
 
-$(TOP)/2_2_macros.odb: $(TOP)/2_1_floorplan.odb $(call top_stamps,flow/top/macros.tcl flow/top/settings.tcl)
+$(TOP)/2_2_macros.odb: $(TOP)/2_1_floorplan.odb $(call top_stamps,flow/top/macros.tcl flow/top/bumps.tcl flow/top/settings.tcl)
 	$(call top_stage,macros,2_2_macros)
 
 $(TOP)/2_3_pins.odb: $(TOP)/2_2_macros.odb $(call top_stamps,flow/top/pins.tcl flow/top/settings.tcl)
