@@ -65,17 +65,18 @@ for {set index 0} {$index < round($pitch / $step)} {incr index} {
 
 puts [format "# M7 pitch %.1f um, first VDD strap %.3f um right of the pins' left end, farthest pin point %.2f um from a crossing" \
   $pitch $worst_phase $worst_reach]
+# Lines stay short: openroad garbles its standard output in long ones.
 dict for {net boxes} $pins {
-  set rows {}
+  set points {}
   foreach box [lsort -real -index 2 $boxes] {
     lassign $box left right y
-    set points {}
     foreach x [crossings $left $right [expr {$left + $worst_phase + [dict get $offsets $net]}] $pitch] {
       lappend points [format {["M6", %.3f, %.3f]} $x $y]
     }
-    lappend rows "  [join $points {, }]"
   }
   puts "sources.$net = \["
-  puts [join $rows ",\n"]
+  for {set i 0} {$i < [llength $points]} {incr i 4} {
+    puts "  [join [lrange $points $i [expr {$i + 3}]] {, }],"
+  }
   puts "\]"
 }
