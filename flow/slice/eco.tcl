@@ -111,6 +111,41 @@ for {set round 1} {$round <= 5} {incr round} {
   }
 }
 
+# hold: the cells on each failing path take their next slower flavor (SLVT to
+# LVT, LVT to RVT), where their own setup slack leaves room for it
+proc swap_slower {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(SL|L)$} $master -> stem flavor] || [[$inst getMaster] isSequential]} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster ${stem}_[expr {$flavor eq "SL" ? "L" : "R"}]]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $twin
+  puts "eco: [$inst getName] $master to [$twin getName]"
+  return 1
+}
+set outputs {}
+foreach corner {ff ss} {
+  foreach path [find_timing_paths -scenes $corner -path_delay min -slack_max 0 -group_path_count 100 \
+    -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        dict set outputs [get_full_name $pin] 1
+      }
+    }
+  }
+}
+set swapped 0
+foreach name [dict keys $outputs] {
+  if {[get_property [get_pins $name] slack_max] > 100} {
+    incr swapped [swap_slower [db_inst [get_full_name [get_cells -of_objects [get_pins $name]]]]]
+  }
+}
+puts "eco: hold, $swapped cells slowed"
+
 # nothing moved
 foreach inst [$block getInsts] {
   if {[dict get $places [$inst getName]] ne [list [$inst getLocation] [$inst getOrient]]} {

@@ -19,9 +19,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 unset_case_analysis [get_ports scan_en]
 
 # setup and hold at both corners
+# Hold repair on the shift paths and the queue macros' inputs takes about
+# 3,400 buffers, over the default limit of 20% of the top's instances.
 estimate_parasitics -placement
 repair_design -max_wire_length 100
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
+  -max_buffer_percent 40
 
 # legal placement
 detailed_placement -max_displacement $legal_reach
