@@ -495,3 +495,15 @@ Targets
      - Slices M1 to M6, top signals up to M7, M8 and M9 for supply.
 
 The outline joins the locked targets at RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a21be57``, whose only change after the first
+RTL was simulation code: the slices' assertions start at the first reset, so
+that the gate-level runs of the top, which start every register at a random
+value, pass. From freeze on, an RTL change needs a reason from a report, a
+review or a failing test, written in its commit. The refitted outline is a
+122.742 x 120.690 um slice and a 415.830 x 277.220 um die with a
+166.332 x 124.749 um notch. The locked limits hold no outline, so these
+figures stand here.
