@@ -11,36 +11,29 @@ over the notch, which holds the PCIe controller.
 Bump array
 ----------
 
-Bumps stand at a 50 um pitch in both directions, the first at (25, 25) um
-from the die's lower left corner. A bump is placed wherever its 16 um landing
-lies wholly on the die and off the notch, which gives 34 bumps in five rows
-of eight, less six over the notch. ``VDD`` and ``VSS`` alternate in both
-directions, so every bump's four neighbours are on the other net and each net
-has 17 bumps.
+Bumps stand at a 50 um pitch in both directions, and the array is centred on
+the die. A bump is placed wherever its 16 um landing lies on the M8 and M9
+mesh, which ends 1 um inside the die, and off the notch
+(``flow/top/bumps.tcl``). On the 415.8 x 277.2 um die this gives eight
+columns from x = 32.9 um and six rows from y = 13.6 um, 48 places of which
+nine lie over the notch. ``VDD`` and ``VSS`` alternate in both directions,
+so every bump's four neighbours are on the other net. ``VDD`` has 19 bumps
+and ``VSS`` 20.
 
 .. list-table:: Bump assignment (x and y of the bump centre in um)
    :header-rows: 1
    :stub-columns: 1
 
    * - y \\ x
-     - 25
-     - 75
-     - 125
-     - 175
-     - 225
-     - 275
-     - 325
-     - 375
-   * - 225
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - notch
-     - notch
-     - notch
-   * - 175
+     - 32.9
+     - 82.9
+     - 132.9
+     - 182.9
+     - 232.9
+     - 282.9
+     - 332.9
+     - 382.9
+   * - 263.6
      - VSS
      - VDD
      - VSS
@@ -49,7 +42,25 @@ has 17 bumps.
      - notch
      - notch
      - notch
-   * - 125
+   * - 213.6
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - notch
+     - notch
+     - notch
+   * - 163.6
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - notch
+     - notch
+     - notch
+   * - 113.6
      - VDD
      - VSS
      - VDD
@@ -58,7 +69,7 @@ has 17 bumps.
      - VSS
      - VDD
      - VSS
-   * - 75
+   * - 63.6
      - VSS
      - VDD
      - VSS
@@ -67,7 +78,7 @@ has 17 bumps.
      - VDD
      - VSS
      - VDD
-   * - 25
+   * - 13.6
      - VDD
      - VSS
      - VDD
@@ -81,6 +92,12 @@ A bump feeds the M9 straps of its own net whose centre lines cross its
 landing, two or three of them. ``scripts/top_power_sources.tcl`` writes these
 feed points, three along each strap under the landing, into the ``[power]``
 sources of ``signoff/qps_top.toml`` from the routed database.
+
+The five queue register files draw 27.7 mW between them, the densest load
+of the top. Their row is centred on the bump row nearest the middle of T1
+(y = 213.6 um) and spread across T1's width, which puts bumps of both nets
+beside the row instead of one row of bumps below it, as on T1's top edge
+before.
 
 
 Straps
@@ -113,8 +130,8 @@ right of the ``VDD`` strap.
      - vertical
      - 0.12
      - 0.072
-     - 5.4
-     - Straps over the core, and 2.7 um pitch over the store macros.
+     - 2.7
+     - Straps over the core, and over the store macros' M4 pins.
    * - slice
      - M6
      - horizontal
@@ -148,9 +165,9 @@ right of the ``VDD`` strap.
      - vertical
      - 0.544
      - 0.544
-     - 21.6
-     - Across the whole die. Over a slice every strap crosses all of the
-       slice's M6 pins of its net.
+     - 5.4
+     - Across the whole die, and at 4.32 um over the queue macros. Over a
+       slice every strap crosses all of the slice's M6 pins of its net.
    * - top
      - M8
      - horizontal
@@ -174,8 +191,15 @@ holds at most 4 x 4 cuts.
 
 The M7 pitch also fixes the slice's own feed. In the chip a slice's current
 enters its M6 pins only where a top M7 strap crosses them, so the slice's IR
-run is fed at those crossings, and the top places each slice on any phase of
-the 21.6 um pitch.
+run is fed at those crossings. The top may place a slice on any phase of the
+5.4 um pitch, so the points are taken at the phase that leaves a pin point
+farthest from a crossing (``scripts/slice_power_sources.tcl``).
+
+The slice's abstract gives each M6 supply strap as abutting pieces one M7
+pitch long (``flow/slice/views.tcl``). The metal is the same. The top's IR
+analysis loads a block's current at the centre of each of its supply pin
+shapes, and with one shape a strap it loaded all 70 mA of a slice at the
+slice's centre line (``runs/ir_01_grid_study.rst``).
 
 
 IR-drop budget
@@ -210,8 +234,8 @@ M6 between M7 crossings
 
 Inside a slice the current of each M6 pin flows along the pin to the nearest
 M7 crossing of its net. As an estimate, the pin is taken as a uniformly loaded
-line between crossings 21.6 um apart, with the slice's current shared equally
-by its 21 pins of each net:
+line between crossings 5.4 um apart, with the slice's current shared equally
+by its 22 pins of each net:
 
 .. list-table::
    :header-rows: 1
@@ -219,72 +243,85 @@ by its 21 pins of each net:
 
    * - Quantity
      - Value
-   * - slice power at peak (the slice's own sign-off run)
-     - 48.8 mW, 69.7 mA at 0.7 V
-   * - current per M6 pin, over 113.8 um
-     - 3.32 mA, 29.2 uA/um
+   * - slice power at peak (the slice's sign-off run)
+     - 49.0 mW, 70.0 mA at 0.7 V
+   * - current per M6 pin, over 118.4 um
+     - 3.18 mA, 26.9 uA/um
    * - M6 pin resistance (0.38 ohm a square, 0.288 um wide)
      - 1.32 ohm/um
    * - drop midway between crossings, j R L\ :sup:`2` / 8
-     - 2.25 mV, 0.32% at peak, 0.40% at 1.25 x peak
-   * - drop at a pin end 17 um beyond the last crossing, j R L\ :sup:`2` / 2
-     - 5.6 mV, 0.80% at peak
+     - 0.13 mV, 0.019% at peak
+   * - drop at a pin end 5.4 um beyond the last crossing, j R L\ :sup:`2` / 2
+     - 0.52 mV, 0.074% at peak
 
-The M6 pin between crossings takes about half of the slice's 0.75% share,
-and a pin end left far from a crossing by the slice's phase on the pitch
-takes all of it. The slice's own IR run is fed at the crossings of the worst
+The M6 pins between crossings take about a tenth of the slice's 0.6% limit
+at the worst phase. The slice's own IR run is fed at the crossings of that
 phase, so it contains this drop.
 
 
 Results
 -------
 
-Sign-off's IR check feeds each net at the bump points of ``power.sources``
-(135 for ``VDD``, 141 for ``VSS``) and draws each instance's power from the
-peak window of the workload run at the typical corner, 0.7 V. The figures
-below are from the whole run on the top routed with the slice's final views
-(``build/signoff/qps_top``). In that run the slices drew no current, because
-no run of the slice had judged the same GDS, so the figures cover the top's
-own 38.8 mW only, of which the five register files draw 27.7 mW.
+Sign-off's IR check feeds each net at its ``power.sources`` and draws each
+instance's power from the peak window of the workload run at the typical
+corner, 0.7 V.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 14 12 22 22 30
 
-   * - Net
+   * - Level
+     - Net
      - Drop at peak
      - At 1.25 x peak
      - Worst place
-   * - ``VDD``
-     - 20.5 mV, 2.93%
-     - 3.67%
-     - T1 top edge beside the queue macros (168.4, 264.9)
-   * - ``VSS``
-     - 17.6 mV, 2.52%
-     - 3.15%
-     - T1 top edge, at the queue macros' clock buffer (196.0, 265.1)
+   * - slice
+     - ``VDD``
+     - 2.84 mV, 0.41%
+     - 0.51%
+     - ``meta_store`` register file
+   * - slice
+     - ``VSS``
+     - 2.69 mV, 0.38%
+     - 0.48%
+     - ``data_store[1]`` register file
+   * - top
+     - ``VDD``
+     - 9.36 mV, 1.34%
+     - 1.67%
+     - ``data_bank[1]`` queue register file (172.9, 213.8)
+   * - top
+     - ``VSS``
+     - 11.26 mV, 1.61%
+     - 2.01%
+     - beside the metadata register file, at the notch's edge (246.1, 208.4)
 
-Both nets miss the top's share of 1.8% at peak (2.25% at 1.25 x peak). The
-drop peaks above the last bump row (y = 225 um), where the five queue macros
-stand against the top edge of T1, 35 um from the die edge with no bump
-beyond them. M7 straps of the register files' own grid took the ``VDD`` drop
-there from 3.63% to 2.93%. An estimate with each slice drawing its 48.8 mW
-put a further 2 to 3 mV on the worst point.
+Both levels meet their shares. In the top's run each slice draws the 49.0 mW
+of its own sign-off run on the same GDS and reads 3.6 to 4.8 mV at its
+centre, and each queue register file draws 5.5 mW. The figures come from the
+whole runs ``build/signoff/qps_slice`` (slice run 07) and
+``build/signoff/qps_top`` (top run 10).
+
+.. figure:: grid_ir_slice_vdd.png
+
+   Static drop on the slice's ``VDD`` at 1.25 times the peak workload, fed at
+   the M7 crossings of the worst phase. The scale ends at the slice's share
+   of 0.75%.
+
+.. figure:: grid_ir_slice_vss.png
+
+   Static drop on the slice's ``VSS``, as above.
 
 .. figure:: grid_ir_vdd.png
 
-   Static drop on ``VDD`` at 1.25 times the peak workload, the top's own
-   cells and macros only. The scale ends at the top's share of 2.25%. Each
-   slice is drawn as one node at its centre.
+   Static drop on the top's ``VDD`` at 1.25 times the peak workload, with
+   each slice drawing its own run's power. The scale ends at the top's share
+   of 2.25%.
 
 .. figure:: grid_ir_vss.png
 
-   Static drop on ``VSS`` at 1.25 times the peak workload, as above.
+   Static drop on the top's ``VSS``, as above.
 
-The maps are drawn from sign-off's ``ir/VDD.voltage.csv`` and
-``ir/VSS.voltage.csv``, worst node per square micron, scaled by 1.25.
-
-Not run: the top with the slices' own power, which needs the slice's
-sign-off run on its final GDS, and a grid that meets the share. The queue
-row needs bumps or straps nearer than the last bump row, or a place away
-from the die edge.
+The maps are drawn by ``scripts/ir_map.py`` (``make ir-maps``) from
+sign-off's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of each level,
+worst node per square micron, scaled by 1.25.

@@ -74,6 +74,22 @@ diagnosis and the fix of each run.
      - 0
      - 0
      - 60.7% (sign-off figure)
+   * - ``slice_07_refit``, global
+     - global route
+     - +5.1 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - not run
+     - core sized at 50% of the scan area
+   * - ``slice_07_refit``, final
+     - detailed route, fill, ECO, GDS, ``signoff run``
+     - +4.4 ps
+     - 0
+     - +1.1 ps
+     - 0
+     - 0
+     - 56.1% (sign-off figure), SIGNOFF PASS
    * - ``top_04_placement``
      - placement
      - +138.0 ps
@@ -146,6 +162,14 @@ diagnosis and the fix of each run.
      - 0
      - 0
      - cells 1,577.5 um2
+   * - ``top_10_second_pass``, final
+     - detailed route, fill, ECO, GDS, ``signoff run``
+     - +75.7 ps
+     - 0
+     - +6.4 ps
+     - 0
+     - 0
+     - cells 1,580.9 um2, SIGNOFF PASS
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock

@@ -91,78 +91,84 @@ reason = "scan flip-flops are swapped in and stitched by the flow after synthesi
 [power]
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-# bump landings on the M9 mesh, written by scripts/top_power_sources.tcl: 17 VDD and 17 VSS bumps at 50 um pitch, 16 um landings
+# bump landings on the M9 mesh, written by scripts/top_power_sources.tcl: 19 VDD and 20 VSS bumps at 50 um pitch, 16 um landings
 sources.VDD = [
-  ["M9", 29.026, 21.000], ["M9", 29.026, 25.000], ["M9", 29.026, 29.000], ["M9", 23.026, 21.000],
-  ["M9", 23.026, 25.000], ["M9", 23.026, 29.000], ["M9", 17.026, 21.000], ["M9", 17.026, 25.000],
-  ["M9", 17.026, 29.000], ["M9", 29.026, 121.000], ["M9", 29.026, 125.000], ["M9", 29.026, 129.000],
-  ["M9", 23.026, 121.000], ["M9", 23.026, 125.000], ["M9", 23.026, 129.000], ["M9", 17.026, 121.000],
-  ["M9", 17.026, 125.000], ["M9", 17.026, 129.000], ["M9", 29.026, 221.000], ["M9", 29.026, 225.000],
-  ["M9", 29.026, 229.000], ["M9", 23.026, 221.000], ["M9", 23.026, 225.000], ["M9", 23.026, 229.000],
-  ["M9", 17.026, 221.000], ["M9", 17.026, 225.000], ["M9", 17.026, 229.000], ["M9", 77.026, 71.000],
-  ["M9", 77.026, 75.000], ["M9", 77.026, 79.000], ["M9", 71.026, 71.000], ["M9", 71.026, 75.000],
-  ["M9", 71.026, 79.000], ["M9", 77.026, 171.000], ["M9", 77.026, 175.000], ["M9", 77.026, 179.000],
-  ["M9", 71.026, 171.000], ["M9", 71.026, 175.000], ["M9", 71.026, 179.000], ["M9", 131.026, 21.000],
-  ["M9", 131.026, 25.000], ["M9", 131.026, 29.000], ["M9", 125.026, 21.000], ["M9", 125.026, 25.000],
-  ["M9", 125.026, 29.000], ["M9", 119.026, 21.000], ["M9", 119.026, 25.000], ["M9", 119.026, 29.000],
-  ["M9", 131.026, 121.000], ["M9", 131.026, 125.000], ["M9", 131.026, 129.000], ["M9", 125.026, 121.000],
-  ["M9", 125.026, 125.000], ["M9", 125.026, 129.000], ["M9", 119.026, 121.000], ["M9", 119.026, 125.000],
-  ["M9", 119.026, 129.000], ["M9", 131.026, 221.000], ["M9", 131.026, 225.000], ["M9", 131.026, 229.000],
-  ["M9", 125.026, 221.000], ["M9", 125.026, 225.000], ["M9", 125.026, 229.000], ["M9", 119.026, 221.000],
-  ["M9", 119.026, 225.000], ["M9", 119.026, 229.000], ["M9", 179.026, 71.000], ["M9", 179.026, 75.000],
-  ["M9", 179.026, 79.000], ["M9", 173.026, 71.000], ["M9", 173.026, 75.000], ["M9", 173.026, 79.000],
-  ["M9", 167.026, 71.000], ["M9", 167.026, 75.000], ["M9", 167.026, 79.000], ["M9", 179.026, 171.000],
-  ["M9", 179.026, 175.000], ["M9", 179.026, 179.000], ["M9", 173.026, 171.000], ["M9", 173.026, 175.000],
-  ["M9", 173.026, 179.000], ["M9", 167.026, 171.000], ["M9", 167.026, 175.000], ["M9", 167.026, 179.000],
-  ["M9", 227.026, 21.000], ["M9", 227.026, 25.000], ["M9", 227.026, 29.000], ["M9", 221.026, 21.000],
-  ["M9", 221.026, 25.000], ["M9", 221.026, 29.000], ["M9", 227.026, 121.000], ["M9", 227.026, 125.000],
-  ["M9", 227.026, 129.000], ["M9", 221.026, 121.000], ["M9", 221.026, 125.000], ["M9", 221.026, 129.000],
-  ["M9", 227.026, 221.000], ["M9", 227.026, 225.000], ["M9", 227.026, 229.000], ["M9", 221.026, 221.000],
-  ["M9", 221.026, 225.000], ["M9", 221.026, 229.000], ["M9", 281.026, 71.000], ["M9", 281.026, 75.000],
-  ["M9", 281.026, 79.000], ["M9", 275.026, 71.000], ["M9", 275.026, 75.000], ["M9", 275.026, 79.000],
-  ["M9", 269.026, 71.000], ["M9", 269.026, 75.000], ["M9", 269.026, 79.000], ["M9", 329.026, 21.000],
-  ["M9", 329.026, 25.000], ["M9", 329.026, 29.000], ["M9", 323.026, 21.000], ["M9", 323.026, 25.000],
-  ["M9", 323.026, 29.000], ["M9", 317.026, 21.000], ["M9", 317.026, 25.000], ["M9", 317.026, 29.000],
-  ["M9", 329.026, 121.000], ["M9", 329.026, 125.000], ["M9", 329.026, 129.000], ["M9", 323.026, 121.000],
-  ["M9", 323.026, 125.000], ["M9", 323.026, 129.000], ["M9", 317.026, 121.000], ["M9", 317.026, 125.000],
-  ["M9", 317.026, 129.000], ["M9", 377.026, 71.000], ["M9", 377.026, 75.000], ["M9", 377.026, 79.000],
-  ["M9", 371.026, 71.000], ["M9", 371.026, 75.000], ["M9", 371.026, 79.000],
+  ["M9", 35.026, 9.610], ["M9", 35.026, 13.610], ["M9", 35.026, 17.610], ["M9", 29.026, 9.610],
+  ["M9", 29.026, 13.610], ["M9", 29.026, 17.610], ["M9", 35.026, 109.610], ["M9", 35.026, 113.610],
+  ["M9", 35.026, 117.610], ["M9", 29.026, 109.610], ["M9", 29.026, 113.610], ["M9", 29.026, 117.610],
+  ["M9", 35.026, 209.610], ["M9", 35.026, 213.610], ["M9", 35.026, 217.610], ["M9", 29.026, 209.610],
+  ["M9", 29.026, 213.610], ["M9", 29.026, 217.610], ["M9", 89.026, 59.610], ["M9", 89.026, 63.610],
+  ["M9", 89.026, 67.610], ["M9", 83.026, 59.610], ["M9", 83.026, 63.610], ["M9", 83.026, 67.610],
+  ["M9", 77.026, 59.610], ["M9", 77.026, 63.610], ["M9", 77.026, 67.610], ["M9", 89.026, 159.610],
+  ["M9", 89.026, 163.610], ["M9", 89.026, 167.610], ["M9", 83.026, 159.610], ["M9", 83.026, 163.610],
+  ["M9", 83.026, 167.610], ["M9", 77.026, 159.610], ["M9", 77.026, 163.610], ["M9", 77.026, 167.610],
+  ["M9", 89.026, 259.610], ["M9", 89.026, 263.610], ["M9", 89.026, 267.610], ["M9", 83.026, 259.610],
+  ["M9", 83.026, 263.610], ["M9", 83.026, 267.610], ["M9", 77.026, 259.610], ["M9", 77.026, 263.610],
+  ["M9", 77.026, 267.610], ["M9", 137.026, 9.610], ["M9", 137.026, 13.610], ["M9", 137.026, 17.610],
+  ["M9", 131.026, 9.610], ["M9", 131.026, 13.610], ["M9", 131.026, 17.610], ["M9", 125.026, 9.610],
+  ["M9", 125.026, 13.610], ["M9", 125.026, 17.610], ["M9", 137.026, 109.610], ["M9", 137.026, 113.610],
+  ["M9", 137.026, 117.610], ["M9", 131.026, 109.610], ["M9", 131.026, 113.610], ["M9", 131.026, 117.610],
+  ["M9", 125.026, 109.610], ["M9", 125.026, 113.610], ["M9", 125.026, 117.610], ["M9", 137.026, 209.610],
+  ["M9", 137.026, 213.610], ["M9", 137.026, 217.610], ["M9", 131.026, 209.610], ["M9", 131.026, 213.610],
+  ["M9", 131.026, 217.610], ["M9", 125.026, 209.610], ["M9", 125.026, 213.610], ["M9", 125.026, 217.610],
+  ["M9", 185.026, 59.610], ["M9", 185.026, 63.610], ["M9", 185.026, 67.610], ["M9", 179.026, 59.610],
+  ["M9", 179.026, 63.610], ["M9", 179.026, 67.610], ["M9", 185.026, 159.610], ["M9", 185.026, 163.610],
+  ["M9", 185.026, 167.610], ["M9", 179.026, 159.610], ["M9", 179.026, 163.610], ["M9", 179.026, 167.610],
+  ["M9", 185.026, 259.610], ["M9", 185.026, 263.610], ["M9", 185.026, 267.610], ["M9", 179.026, 259.610],
+  ["M9", 179.026, 263.610], ["M9", 179.026, 267.610], ["M9", 239.026, 9.610], ["M9", 239.026, 13.610],
+  ["M9", 239.026, 17.610], ["M9", 233.026, 9.610], ["M9", 233.026, 13.610], ["M9", 233.026, 17.610],
+  ["M9", 227.026, 9.610], ["M9", 227.026, 13.610], ["M9", 227.026, 17.610], ["M9", 239.026, 109.610],
+  ["M9", 239.026, 113.610], ["M9", 239.026, 117.610], ["M9", 233.026, 109.610], ["M9", 233.026, 113.610],
+  ["M9", 233.026, 117.610], ["M9", 227.026, 109.610], ["M9", 227.026, 113.610], ["M9", 227.026, 117.610],
+  ["M9", 239.026, 209.610], ["M9", 239.026, 213.610], ["M9", 239.026, 217.610], ["M9", 233.026, 209.610],
+  ["M9", 233.026, 213.610], ["M9", 233.026, 217.610], ["M9", 227.026, 209.610], ["M9", 227.026, 213.610],
+  ["M9", 227.026, 217.610], ["M9", 287.026, 59.610], ["M9", 287.026, 63.610], ["M9", 287.026, 67.610],
+  ["M9", 281.026, 59.610], ["M9", 281.026, 63.610], ["M9", 281.026, 67.610], ["M9", 275.026, 59.610],
+  ["M9", 275.026, 63.610], ["M9", 275.026, 67.610], ["M9", 335.026, 9.610], ["M9", 335.026, 13.610],
+  ["M9", 335.026, 17.610], ["M9", 329.026, 9.610], ["M9", 329.026, 13.610], ["M9", 329.026, 17.610],
+  ["M9", 335.026, 109.610], ["M9", 335.026, 113.610], ["M9", 335.026, 117.610], ["M9", 329.026, 109.610],
+  ["M9", 329.026, 113.610], ["M9", 329.026, 117.610], ["M9", 389.026, 59.610], ["M9", 389.026, 63.610],
+  ["M9", 389.026, 67.610], ["M9", 383.026, 59.610], ["M9", 383.026, 63.610], ["M9", 383.026, 67.610],
+  ["M9", 377.026, 59.610], ["M9", 377.026, 63.610], ["M9", 377.026, 67.610],
 ]
 sources.VSS = [
-  ["M9", 32.026, 71.000], ["M9", 32.026, 75.000], ["M9", 32.026, 79.000], ["M9", 26.026, 71.000],
-  ["M9", 26.026, 75.000], ["M9", 26.026, 79.000], ["M9", 20.026, 71.000], ["M9", 20.026, 75.000],
-  ["M9", 20.026, 79.000], ["M9", 32.026, 171.000], ["M9", 32.026, 175.000], ["M9", 32.026, 179.000],
-  ["M9", 26.026, 171.000], ["M9", 26.026, 175.000], ["M9", 26.026, 179.000], ["M9", 20.026, 171.000],
-  ["M9", 20.026, 175.000], ["M9", 20.026, 179.000], ["M9", 80.026, 21.000], ["M9", 80.026, 25.000],
-  ["M9", 80.026, 29.000], ["M9", 74.026, 21.000], ["M9", 74.026, 25.000], ["M9", 74.026, 29.000],
-  ["M9", 68.026, 21.000], ["M9", 68.026, 25.000], ["M9", 68.026, 29.000], ["M9", 80.026, 121.000],
-  ["M9", 80.026, 125.000], ["M9", 80.026, 129.000], ["M9", 74.026, 121.000], ["M9", 74.026, 125.000],
-  ["M9", 74.026, 129.000], ["M9", 68.026, 121.000], ["M9", 68.026, 125.000], ["M9", 68.026, 129.000],
-  ["M9", 80.026, 221.000], ["M9", 80.026, 225.000], ["M9", 80.026, 229.000], ["M9", 74.026, 221.000],
-  ["M9", 74.026, 225.000], ["M9", 74.026, 229.000], ["M9", 68.026, 221.000], ["M9", 68.026, 225.000],
-  ["M9", 68.026, 229.000], ["M9", 128.026, 71.000], ["M9", 128.026, 75.000], ["M9", 128.026, 79.000],
-  ["M9", 122.026, 71.000], ["M9", 122.026, 75.000], ["M9", 122.026, 79.000], ["M9", 128.026, 171.000],
-  ["M9", 128.026, 175.000], ["M9", 128.026, 179.000], ["M9", 122.026, 171.000], ["M9", 122.026, 175.000],
-  ["M9", 122.026, 179.000], ["M9", 182.026, 21.000], ["M9", 182.026, 25.000], ["M9", 182.026, 29.000],
-  ["M9", 176.026, 21.000], ["M9", 176.026, 25.000], ["M9", 176.026, 29.000], ["M9", 170.026, 21.000],
-  ["M9", 170.026, 25.000], ["M9", 170.026, 29.000], ["M9", 182.026, 121.000], ["M9", 182.026, 125.000],
-  ["M9", 182.026, 129.000], ["M9", 176.026, 121.000], ["M9", 176.026, 125.000], ["M9", 176.026, 129.000],
-  ["M9", 170.026, 121.000], ["M9", 170.026, 125.000], ["M9", 170.026, 129.000], ["M9", 182.026, 221.000],
-  ["M9", 182.026, 225.000], ["M9", 182.026, 229.000], ["M9", 176.026, 221.000], ["M9", 176.026, 225.000],
-  ["M9", 176.026, 229.000], ["M9", 170.026, 221.000], ["M9", 170.026, 225.000], ["M9", 170.026, 229.000],
-  ["M9", 230.026, 71.000], ["M9", 230.026, 75.000], ["M9", 230.026, 79.000], ["M9", 224.026, 71.000],
-  ["M9", 224.026, 75.000], ["M9", 224.026, 79.000], ["M9", 218.026, 71.000], ["M9", 218.026, 75.000],
-  ["M9", 218.026, 79.000], ["M9", 230.026, 171.000], ["M9", 230.026, 175.000], ["M9", 230.026, 179.000],
-  ["M9", 224.026, 171.000], ["M9", 224.026, 175.000], ["M9", 224.026, 179.000], ["M9", 218.026, 171.000],
-  ["M9", 218.026, 175.000], ["M9", 218.026, 179.000], ["M9", 278.026, 21.000], ["M9", 278.026, 25.000],
-  ["M9", 278.026, 29.000], ["M9", 272.026, 21.000], ["M9", 272.026, 25.000], ["M9", 272.026, 29.000],
-  ["M9", 278.026, 121.000], ["M9", 278.026, 125.000], ["M9", 278.026, 129.000], ["M9", 272.026, 121.000],
-  ["M9", 272.026, 125.000], ["M9", 272.026, 129.000], ["M9", 332.026, 71.000], ["M9", 332.026, 75.000],
-  ["M9", 332.026, 79.000], ["M9", 326.026, 71.000], ["M9", 326.026, 75.000], ["M9", 326.026, 79.000],
-  ["M9", 320.026, 71.000], ["M9", 320.026, 75.000], ["M9", 320.026, 79.000], ["M9", 380.026, 21.000],
-  ["M9", 380.026, 25.000], ["M9", 380.026, 29.000], ["M9", 374.026, 21.000], ["M9", 374.026, 25.000],
-  ["M9", 374.026, 29.000], ["M9", 368.026, 21.000], ["M9", 368.026, 25.000], ["M9", 368.026, 29.000],
-  ["M9", 380.026, 121.000], ["M9", 380.026, 125.000], ["M9", 380.026, 129.000], ["M9", 374.026, 121.000],
-  ["M9", 374.026, 125.000], ["M9", 374.026, 129.000], ["M9", 368.026, 121.000], ["M9", 368.026, 125.000],
-  ["M9", 368.026, 129.000],
+  ["M9", 38.026, 59.610], ["M9", 38.026, 63.610], ["M9", 38.026, 67.610], ["M9", 32.026, 59.610],
+  ["M9", 32.026, 63.610], ["M9", 32.026, 67.610], ["M9", 26.026, 59.610], ["M9", 26.026, 63.610],
+  ["M9", 26.026, 67.610], ["M9", 38.026, 159.610], ["M9", 38.026, 163.610], ["M9", 38.026, 167.610],
+  ["M9", 32.026, 159.610], ["M9", 32.026, 163.610], ["M9", 32.026, 167.610], ["M9", 26.026, 159.610],
+  ["M9", 26.026, 163.610], ["M9", 26.026, 167.610], ["M9", 38.026, 259.610], ["M9", 38.026, 263.610],
+  ["M9", 38.026, 267.610], ["M9", 32.026, 259.610], ["M9", 32.026, 263.610], ["M9", 32.026, 267.610],
+  ["M9", 26.026, 259.610], ["M9", 26.026, 263.610], ["M9", 26.026, 267.610], ["M9", 86.026, 9.610],
+  ["M9", 86.026, 13.610], ["M9", 86.026, 17.610], ["M9", 80.026, 9.610], ["M9", 80.026, 13.610],
+  ["M9", 80.026, 17.610], ["M9", 86.026, 109.610], ["M9", 86.026, 113.610], ["M9", 86.026, 117.610],
+  ["M9", 80.026, 109.610], ["M9", 80.026, 113.610], ["M9", 80.026, 117.610], ["M9", 86.026, 209.610],
+  ["M9", 86.026, 213.610], ["M9", 86.026, 217.610], ["M9", 80.026, 209.610], ["M9", 80.026, 213.610],
+  ["M9", 80.026, 217.610], ["M9", 140.026, 59.610], ["M9", 140.026, 63.610], ["M9", 140.026, 67.610],
+  ["M9", 134.026, 59.610], ["M9", 134.026, 63.610], ["M9", 134.026, 67.610], ["M9", 128.026, 59.610],
+  ["M9", 128.026, 63.610], ["M9", 128.026, 67.610], ["M9", 140.026, 159.610], ["M9", 140.026, 163.610],
+  ["M9", 140.026, 167.610], ["M9", 134.026, 159.610], ["M9", 134.026, 163.610], ["M9", 134.026, 167.610],
+  ["M9", 128.026, 159.610], ["M9", 128.026, 163.610], ["M9", 128.026, 167.610], ["M9", 140.026, 259.610],
+  ["M9", 140.026, 263.610], ["M9", 140.026, 267.610], ["M9", 134.026, 259.610], ["M9", 134.026, 263.610],
+  ["M9", 134.026, 267.610], ["M9", 128.026, 259.610], ["M9", 128.026, 263.610], ["M9", 128.026, 267.610],
+  ["M9", 188.026, 9.610], ["M9", 188.026, 13.610], ["M9", 188.026, 17.610], ["M9", 182.026, 9.610],
+  ["M9", 182.026, 13.610], ["M9", 182.026, 17.610], ["M9", 176.026, 9.610], ["M9", 176.026, 13.610],
+  ["M9", 176.026, 17.610], ["M9", 188.026, 109.610], ["M9", 188.026, 113.610], ["M9", 188.026, 117.610],
+  ["M9", 182.026, 109.610], ["M9", 182.026, 113.610], ["M9", 182.026, 117.610], ["M9", 176.026, 109.610],
+  ["M9", 176.026, 113.610], ["M9", 176.026, 117.610], ["M9", 188.026, 209.610], ["M9", 188.026, 213.610],
+  ["M9", 188.026, 217.610], ["M9", 182.026, 209.610], ["M9", 182.026, 213.610], ["M9", 182.026, 217.610],
+  ["M9", 176.026, 209.610], ["M9", 176.026, 213.610], ["M9", 176.026, 217.610], ["M9", 236.026, 59.610],
+  ["M9", 236.026, 63.610], ["M9", 236.026, 67.610], ["M9", 230.026, 59.610], ["M9", 230.026, 63.610],
+  ["M9", 230.026, 67.610], ["M9", 236.026, 159.610], ["M9", 236.026, 163.610], ["M9", 236.026, 167.610],
+  ["M9", 230.026, 159.610], ["M9", 230.026, 163.610], ["M9", 230.026, 167.610], ["M9", 236.026, 259.610],
+  ["M9", 236.026, 263.610], ["M9", 236.026, 267.610], ["M9", 230.026, 259.610], ["M9", 230.026, 263.610],
+  ["M9", 230.026, 267.610], ["M9", 290.026, 9.610], ["M9", 290.026, 13.610], ["M9", 290.026, 17.610],
+  ["M9", 284.026, 9.610], ["M9", 284.026, 13.610], ["M9", 284.026, 17.610], ["M9", 278.026, 9.610],
+  ["M9", 278.026, 13.610], ["M9", 278.026, 17.610], ["M9", 290.026, 109.610], ["M9", 290.026, 113.610],
+  ["M9", 290.026, 117.610], ["M9", 284.026, 109.610], ["M9", 284.026, 113.610], ["M9", 284.026, 117.610],
+  ["M9", 278.026, 109.610], ["M9", 278.026, 113.610], ["M9", 278.026, 117.610], ["M9", 338.026, 59.610],
+  ["M9", 338.026, 63.610], ["M9", 338.026, 67.610], ["M9", 332.026, 59.610], ["M9", 332.026, 63.610],
+  ["M9", 332.026, 67.610], ["M9", 326.026, 59.610], ["M9", 326.026, 63.610], ["M9", 326.026, 67.610],
+  ["M9", 386.026, 9.610], ["M9", 386.026, 13.610], ["M9", 386.026, 17.610], ["M9", 380.026, 9.610],
+  ["M9", 380.026, 13.610], ["M9", 380.026, 17.610], ["M9", 386.026, 109.610], ["M9", 386.026, 113.610],
+  ["M9", 386.026, 117.610], ["M9", 380.026, 109.610], ["M9", 380.026, 113.610], ["M9", 380.026, 117.610],
 ]

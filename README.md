@@ -11,40 +11,45 @@ macros in all.
 
 ![routed slice](runs/pictures/qps_slice.png)
 
-Neither level is signed off yet. The slice has been taken through the whole
-flow to GDS, and its whole `signoff` run passes every check but static IR drop
-(and the run record that follows it). The top has been routed to GDS on the routed slice's views, and its whole
-`signoff` run passes 25 checks (setup +83.2 ps, hold +4.3 ps, port skew 22 ps,
-DRC and LVS) and fails gate simulation (a slice assertion whose disable uses
-a reset register that starts random in gate runs), IR drop (VDD 2.93%, VSS
-2.52% against 1.8%), levels and the run record (`runs/top_09_signoff.rst`).
-The open items, with
-their figures and causes, are in `signoff/pending`, and the runs are in
-`runs/README.rst`. RTL freeze has not been declared: no run so far has called
-for an RTL change, but the top's whole sign-off run is still to come.
+The slice `qps_slice` is signed off: its whole `signoff` run on the routed
+slice of run 07 ends in SIGNOFF PASS (27 checks, `runs/slice_07_refit.rst`),
+and its figures are recorded in `runs/signoff.csv`. The top `qps_top`, built
+on the signed-off slice's views, is signed off too: its whole run ends in
+SIGNOFF PASS (29 checks, among them `levels`, which holds the top to the
+slice's passing run on the same GDS and RTL; `runs/top_10_second_pass.rst`).
+Both levels meet their IR shares with the slices drawing their own power.
+The open items, with their figures and causes, are in `signoff/pending`, and
+the runs are in `runs/README.rst`.
+
+RTL freeze is declared at commit `a21be57`. From there on an RTL change needs
+a reason from a report, a review or a failing test, written in its commit
+(`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, functional | 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup and 8 ps hold uncertainty, 5% OCV | slice: setup +1.6 ps, hold +3.5 ps over SS, TT and FF after extraction; top: setup +82.8 ps, hold +2.5 ps after routing with the routed slice's views (flow report, not yet judged by `signoff`) | slice: `signoff run` (`runs/slice_06_signoff.rst`); top: `runs/README.rst` |
-| Clock, shift | 100 MHz | slice: setup +9.0 ns, hold +3.5 ps | slice `signoff run` |
+| Clock, functional | 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup and 8 ps hold uncertainty, 5% OCV | slice: setup +4.4 ps, hold +1.1 ps over SS, TT and FF after extraction; top: setup +75.7 ps, hold +6.4 ps, port skew 29.4 ps | slice `signoff run` (run 07); top `signoff run` (run 10) |
+| Clock, shift | 100 MHz | slice: setup +9.0 ns, hold +1.1 ps | slice `signoff run` (run 07) |
 | Throughput | one chunk per cycle (`bench_chunks_per_kcycle` at least 1000) | 1000 chunks per 1000 cycles over a 2000-cycle window, all eight streams sorting | bench run `+test=workload` under `signoff` (both levels) |
 | Size | 24,000 cells per slice, 17,000 in the top, 25 macros | slice 29,493 cells at synthesis (27,695 without buffers and ties), top 5,911; 25 macros | `runs/sizing_01_sort_keys.rst`, `runs/top_02_synthesis.rst` |
-| Utilization | slices 54%; top channels at most 12 um | slice 55.9% placed, 60.7% routed (missed); channels 11.88 to 11.96 um | `runs/slice_03_synthesis_buffers.rst`, slice `signoff run`, `scripts/targets.tcl` |
-| Vt | SLVT at most 32% of cells | slice 19.5% routed, top 12.3% routed (early views), 18.9% of all cells | `scripts/targets.tcl` |
-| IR drop | at most 3% per rail at 1.25 times peak, shared 0.6% (slice) and 1.8% (top) on the peak workload | slice VDD 1.19%, VSS 3.30% (missed); top not measured yet | slice `signoff run` |
+| Utilization | slices 54%; top channels at most 12 um | slice 56.1% routed (within the 4 points the project allows); channels 11.90 to 11.98 um | slice `signoff run` (run 07), `scripts/targets.tcl` |
+| Vt | SLVT at most 32% of cells | slice 19.6%, top 12.0%, 19.0% of all 148,744 cells | `scripts/targets.tcl` |
+| IR drop | at most 3% per rail at 1.25 times peak, shared 0.6% (slice) and 1.8% (top) on the peak workload | slice VDD 0.41%, VSS 0.38%; top VDD 1.34%, VSS 1.61% | slice `signoff run` (run 07); top `signoff run` (run 10); maps in `doc/grid.rst` |
 | Stall | sender stopped within 4 cycles on every hop | assertions at every slice port and the `m_axis` check hold in all twelve bench runs | bench under `signoff` |
 | Lead cycle | stream decode, stall lookup and free-chunk test in the metadata cycle | by construction of the input stages; no separate measurement | RTL |
 | Verification | bench, 90% line and branch coverage, mutants | 12 of 12 runs pass, 100% lines and branches, 29 of 30 and 19 of 20 mutants (top), 29 of 30 and 20 of 20 (slice) | `make ci` |
-| Sign-off | SIGNOFF PASS at both levels | not signed off | |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF PASS | `signoff run` of each level |
 
-Figures name the run that made them. The own checks (`make xprop scan-shift
-targets`) passed the four-state reset check on RTL and both final netlists (11
-of 11) and the scan shift through all 8 slice and 16 top chains (26 of 26, the
-top chains 2,407 to 2,451 flip-flops long). The L-shaped top is pictured in
-`runs/pictures/qps_top.png`. The register file has a typical-only
-Liberty view, so its timing and power figures are estimates.
+Figures name the run that made them. The project's own checks ran on the
+sign-off outputs of both levels: the four-state reset check (11 of 11), the
+scan shift through all 8 slice and 16 top chains (26 of 26), the targets that
+`signoff` does not measure (17 of 17), and flat timing across the hierarchy
+(11 of 12: hold -2.7 ps at FF at one scan input of the top, listed in
+`signoff/pending`). The register file has a
+typical-only Liberty view, so its timing and power figures are estimates.
+The picture of the routed top is `runs/pictures/qps_top.png`, and the IR maps
+of both levels are in `doc/grid.rst`.
 
 ## Layout of the repository
 
