@@ -160,7 +160,7 @@ $(SLICE)/stamps/view_source: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 SLICE_VIEW_INPUTS := $(SLICE)/$(SLICE_VIEW_SOURCE).odb $(SLICE)/stamps/view_source \
-	$(call slice_stamps,flow/slice/views.tcl $(SLICE_COMMON) constraints/qps_slice_func.sdc)
+	$(call slice_stamps,flow/slice/views.tcl flow/common/timing_model.tcl $(SLICE_COMMON) constraints/qps_slice_func.sdc)
 
 $(SLICE)/views/qps_slice.lef $(SLICE)/views/qps_slice_ss.lib &: $(SLICE_VIEW_INPUTS)
 	mkdir -p $(SLICE)/views

@@ -11,15 +11,17 @@ source flow/common/libraries.tcl
 source flow/common/parasitics.tcl
 
 # The view leaves the port driver out: a model written with it counts the
-# driving cell into every arc, and the top level adds its own driver. The
-# functional SDC is read without its set_driving_cell line.
+# driving cell into every arc, and the top level adds its own driver. Its
+# delays are nominal, since the top level derates the view's arcs itself. The
+# functional SDC is read without its set_driving_cell and set_timing_derate
+# lines.
 set sdc [open constraints/qps_slice_func.sdc]
 set lines [split [read $sdc] \n]
 close $sdc
 set sdc_file $build/views/qps_slice_model.sdc
 set sdc [open $sdc_file w]
 puts $sdc "# written by flow/slice/views.tcl from constraints/qps_slice_func.sdc"
-puts $sdc [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
+puts $sdc [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_timing_derate)}] \n]
 close $sdc
 
 # parasitics of the routed slice, or estimates before the tree
@@ -32,7 +34,10 @@ if {[file exists $build/$source.spef]} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name qps_slice_$corner -cell_name qps_slice $build/views/qps_slice_$corner.lib
+# The fast view, which the top level signs hold with, is written from the
+# early arrivals (flow/common/timing_model.tcl).
+source flow/common/timing_model.tcl
+write_block_model qps_slice_$corner qps_slice $build/views/qps_slice_$corner.lib $corner ff
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/views/qps_slice.lef
