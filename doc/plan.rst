@@ -297,6 +297,30 @@ netlist's area, for about 52% placed and 56% routed. That gives a
 and ``flow/top/floorplan.tcl`` derives the die and the notch from the slice's
 abstract by the relations above.
 
+The outline goals in the limits files (``die_area_um2``) follow from the same
+relations at the specified 54% utilization, with the routed slice's cell area
+of 6,282 um2 (slice run 07) and the macros' 1,405 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Level
+     - Derivation
+     - Goal
+   * - ``qps_slice``
+     - (6,282 + 1,405) / 0.54 = 14,234 um2 of core, about 118.3 x 120.3 um,
+       so 122.6 x 124.6 um with the 2.16 um core margin
+     - at most 15,300 um2
+   * - ``qps_top``
+     - W = 3 x 124.6 + 48 = 421.8 um, H = 2 x 122.6 + 36 = 281.2 um,
+       bounding box
+     - at most 118,700 um2
+
+The refitted slice of 122.742 x 120.690 um has 14,813.7 um2, and the
+415.830 x 277.220 um die has 115,276 um2 of bounding box, so both levels meet
+their goals.
+
 Regions
 ~~~~~~~
 
@@ -476,8 +500,9 @@ Targets
      - One chunk per cycle at ``m_axis`` with the DMA engine sending every
        cycle and no ``wr_stall`` (FIGURE ``chunks_per_kcycle`` at least 1000).
    * - Size
-     - About 24,000 cells per slice and 17,000 in the top (estimates), 25
-       macros in all.
+     - 29,493 cells per slice at ``SORT_KEYS`` = 8 and 5,911 in the top,
+       measured by synthesis at RTL freeze, against estimates of 24,000 and
+       17,000. 25 macros in all.
    * - Utilization
      - 54% in the slices. Top channels at most 12 um.
    * - Vt
@@ -494,7 +519,13 @@ Targets
    * - Layers
      - Slices M1 to M6, top signals up to M7, M8 and M9 for supply.
 
-The outline joins the locked targets at RTL freeze.
+The slice is over its estimate because only eight sort keys keep one chunk
+per cycle for sorting streams (``runs/sizing_01_sort_keys.rst``). The top is
+under its estimate because its queue storage lies in five register files,
+which leaves 1,664 flip-flops for the port registers, the per-stream framing
+state and the egress alignment. No logic was added to reach an estimate. The
+limits files give each level a cell ceiling of twice its estimate (48,000 and
+34,000), which the sign-off size check applies, and the outline goals above.
 
 RTL freeze
 ----------
@@ -505,5 +536,4 @@ that the gate-level runs of the top, which start every register at a random
 value, pass. From freeze on, an RTL change needs a reason from a report, a
 review or a failing test, written in its commit. The refitted outline is a
 122.742 x 120.690 um slice and a 415.830 x 277.220 um die with a
-166.332 x 124.749 um notch. The locked limits hold no outline, so these
-figures stand here.
+166.332 x 124.749 um notch, within the outline goals of the limits files.
