@@ -259,6 +259,31 @@ at the worst phase. The slice's own IR run is fed at the crossings of that
 phase, so it contains this drop.
 
 
+Peak workload
+-------------
+
+The peak workload is the testbench's ``workload`` test at 1 GHz. Every one of
+the eight streams has its chunks filtered, sorted on random keys with the
+edge values 0, 0xFFFFFFFF, 0x80000000 and 0x7FFFFFFF mixed in, and
+aggregated, each in a different slice, and the DMA engine sends a chunk every
+cycle. After a steady window of 2,000 cycles without ``wr_stall``, in which
+the throughput is counted, each stream's ``wr_stall`` is asserted for 48 of
+every 192 cycles, the streams 24 cycles apart, for 2,000 cycles. In that
+window every slice's stall stores fill behind some streams while they drain
+for others, so it is taken as the peak, and its bounds are the bench's
+``peak_start_ns`` and ``peak_end_ns`` figures. Sign-off annotates the
+switching activity of that window from the RTL run onto the final netlist
+and computes power at the typical corner. Each slice in the top's run draws
+the power of its own run, and each register file the power of its Liberty
+view, 5.5 mW, above the 3 mW that the specification gives.
+
+.. include:: peak_figures.rst
+
+The drops of the two levels are summed per rail against the specification's
+3% at 1.25 times the peak workload. The drops were computed with the register
+files at their Liberty power only.
+
+
 Results
 -------
 

@@ -2,7 +2,7 @@
 CHECKS := $(BUILD)/checks
 checks_latest = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[3-6]_*.odb)))
 
-.PHONY: xprop scan-shift flat-timing targets checks-cases ir-maps
+.PHONY: xprop scan-shift flat-timing targets checks-cases ir-maps peak-report
 
 # four-state simulation from unknown inputs through reset, RTL and final netlists
 xprop:
@@ -49,3 +49,8 @@ ir-maps:
 			doc/grid_ir_slice_$$lower.png "$$net x1.25" || exit 1; \
 	done
 
+
+# peak-workload tables for doc/grid.rst from both levels' signoff runs
+peak-report:
+	python3 scripts/peak_report.py $(BUILD)/signoff/qps_slice/report.json $(BUILD)/signoff/qps_top/report.json \
+		doc/peak_figures.rst "commit $$(git rev-parse --short HEAD)"
