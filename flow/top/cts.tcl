@@ -61,6 +61,7 @@ foreach iterm $macro_pins {
   dict lappend macros [$iterm getInst] $iterm
 }
 set count 0
+set regfile_buffers {}
 dict for {macro pins} $macros {
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
   set best ""
@@ -96,6 +97,7 @@ dict for {macro pins} $macros {
   }
   $buffer setLocation $x [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
+  dict set regfile_buffers $name $pins
   puts "cts: [$macro getName] on $name, fed from [$parent getName] beside [$best getName]"
 }
 global_connect
@@ -197,6 +199,155 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 global_connect
+
+# register file clocks
+# A register file's buffer sits beside its pins, fed from the parent of the
+# nearest leaf buffer, and that parent can lie far off: one queue register
+# file was clocked 35 ps after the registers' mean at FF, which its inputs'
+# 50 ps hold time turned into hold buffers. A buffer whose pins arrive more
+# than trim_limit after the mean at the slow corner is fed one level nearer
+# the root, at most twice.
+dict for {name pins} $regfile_buffers {
+  set buffer [$block findInst $name]
+  for {set move 0} {$move <= 2} {incr move} {
+    estimate_parasitics -placement
+    sta::find_requireds
+    set late [tcl::mathfunc::max {*}[lmap iterm $pins {
+      expr {[slow_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] - $mean}
+    }]]
+    puts [format "cts: %s %+.1f ps from the mean" $name $late]
+    if {$late <= $trim_limit || $move == 2} {
+      break
+    }
+    set feed [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$feed eq "NULL" || ![regexp {^BUF} [[[$feed getInst] getMaster] getName]]} {
+      break
+    }
+    set upper [[[$feed getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+  }
+}
+
+# scan order along the tree
+# The top segments were stitched by place before the tree existed, so
+# neighbours on a segment often sit on different leaves, and a hop to a later
+# leaf needs hold buffers for the skew. Each segment keeps its flip-flops and
+# its ends, and takes them leaf by leaf from the latest leaf at the slow
+# corner to the earliest, the flip-flops of one leaf in their old order. The
+# synchronizer's second stage stays right after its first.
+set leaf_arrivals {}
+dict for {leaf times} $leaves {
+  dict set leaf_arrivals $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc through_buffers {net} {
+  global hop_buffers
+  set driver [net_driver $net]
+  while {$driver ne "" && [regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
+    lappend hop_buffers [$driver getInst]
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  return $driver
+}
+
+set hop_buffers {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  # from the scan_out pin back to the segment's last flip-flop
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set end_load $port
+  set driver [net_driver [$port getNet]]
+  while {$driver ne "" && [regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
+    set end_load [[$driver getInst] findITerm A]
+    set driver [net_driver [$end_load getNet]]
+  }
+
+  # and back along the scan inputs to the slice
+  set flops {}
+  while {$driver ne "" && [regexp {^SDFH} [[[$driver getInst] getMaster] getName]]} {
+    set flops [linsert $flops 0 [$driver getInst]]
+    set driver [through_buffers [[[$driver getInst] findITerm SI] getNet]]
+  }
+  if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock] || ![llength $flops]} {
+    error "scan: chain $chain does not run from a slice through a top segment to scan_out\[$chain\]"
+  }
+  set start [[[lindex $flops 0] findITerm SI] getNet]
+
+  set places {}
+  set second_stage ""
+  set index 0
+  foreach flop $flops {
+    if {[string match u_reset_sync/sync_rst_n* [$flop getName]]} {
+      set second_stage $flop
+    } else {
+      set leaf [[[[$flop findITerm CLK] getNet] getFirstOutput] getInst]
+      dict lappend places [$leaf getName] $index
+    }
+    incr index
+  }
+  set chain_leaves {}
+  dict for {leaf indices} $places {
+    if {![dict exists $leaf_arrivals $leaf]} {
+      error "scan: no clock arrival for leaf $leaf"
+    }
+    lappend chain_leaves [list $leaf [dict get $leaf_arrivals $leaf]]
+  }
+  set order {}
+  foreach leaf [lsort -real -decreasing -index 1 $chain_leaves] {
+    foreach index [dict get $places [lindex $leaf 0]] {
+      set flop [lindex $flops $index]
+      lappend order $flop
+      if {$second_stage ne "" && [string match u_reset_sync/first_stage* [$flop getName]]} {
+        lappend order $second_stage
+      }
+    }
+  }
+  if {[llength $order] != [llength $flops]} {
+    error "scan: chain $chain lost flip-flops in the new order"
+  }
+
+  set net $start
+  foreach flop $order {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  $end_load disconnect
+  $end_load connect $net
+  puts "scan: chain $chain, [llength $order] top flip-flops on [llength $chain_leaves] clock leaves"
+}
+
+# buffers of the old hops that no longer drive anything
+set removed 0
+set hop_buffers [lsort -unique $hop_buffers]
+while {1} {
+  set kept {}
+  foreach inst $hop_buffers {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    } else {
+      lappend kept $inst
+    }
+  }
+  if {[llength $kept] == [llength $hop_buffers]} {
+    break
+  }
+  set hop_buffers $kept
+}
+puts "scan: $removed buffers of the old order removed"
 
 # legal placement of the tree buffers
 detailed_placement -max_displacement $legal_reach

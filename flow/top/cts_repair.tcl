@@ -8,7 +8,9 @@ foreach scene $corners {
 source flow/common/parasitics.tcl
 
 # Port delays count from the registers' mean clock arrival once the tree is
-# built, so the SDC is read again with the tree in place.
+# built, so the SDC is read again with the tree in place, and after the wire
+# estimate, which moves the mean by about 9 ps at FF.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 set sdc_file $::env(TOP_SDC)
 source flow/common/constraints.tcl
@@ -19,9 +21,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 unset_case_analysis [get_ports scan_en]
 
 # setup and hold at both corners
-# Hold repair on the shift paths and the queue macros' inputs takes about
-# 3,400 buffers, over the default limit of 20% of the top's instances.
-estimate_parasitics -placement
+# Hold repair takes about 2,500 buffers, over the resizer's default limit of
+# 20% of the top's instances. Most go to the input ports, whose hold budget
+# of 0 ps is charged with the derate of the whole register tree, and to the
+# queue register files' inputs, whose model asks for 50 ps of hold.
 repair_design -max_wire_length 100
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
   -max_buffer_percent 40

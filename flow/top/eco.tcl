@@ -6,17 +6,18 @@ foreach scene $corners {
   read_liberty -corner $scene $slice_views/qps_slice_$scene.lib
 }
 source flow/common/parasitics.tcl
+
+# parasitics of the routed wires, extracted by the fill stage
+foreach corner $corners {
+  read_spef -corner $corner $build/5_3_fill.spef
+}
+
 set ::clock_tree_built 1
 set sdc_file $::env(TOP_SDC)
 source flow/common/constraints.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 unset_case_analysis [get_ports scan_en]
-
-# parasitics of the routed wires, extracted by the fill stage
-foreach corner $corners {
-  read_spef -corner $corner $build/5_3_fill.spef
-}
 
 proc violations {} {
   set found {}

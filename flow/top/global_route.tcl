@@ -6,6 +6,7 @@ foreach scene $corners {
   read_liberty -corner $scene $slice_views/qps_slice_$scene.lib
 }
 source flow/common/parasitics.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 set sdc_file $::env(TOP_SDC)
 source flow/common/constraints.tcl

@@ -14,9 +14,6 @@ foreach scene $corners {
 }
 source flow/common/parasitics.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set ::clock_tree_built 1
-set sdc_file constraints/qps_top_func.sdc
-source flow/common/constraints.tcl
 
 # parasitics of the stage
 switch $::env(TOP_PARASITICS) {
@@ -32,6 +29,12 @@ switch $::env(TOP_PARASITICS) {
     }
   }
 }
+
+# Port budgets count from the mean clock arrival with the stage's wires.
+set ::clock_tree_built 1
+set sdc_file constraints/qps_top_func.sdc
+source flow/common/constraints.tcl
+
 set report [open $build/${stage}.rpt w]
 
 # slack
