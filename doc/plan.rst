@@ -153,6 +153,64 @@ store of the stream was empty. A read of an entry written at the same edge or
 the edge before is served from the capture registers.
 
 
+Lead cycle
+~~~~~~~~~~
+
+On the chain a chunk's metadata is one cycle ahead of its data, and every
+stage of a slice keeps that offset. A stage decodes the metadata in the cycle
+before the data reaches it and loads the result at the edge that brings the
+data in, so the per-stream work on the data can start in the next cycle. Three
+results must be in place by that edge: the free test, the stream decode and
+the stall lookup.
+
+Cycles are counted from the metadata cycle *m* of a chunk at ``up_meta`` of the
+slice, whose data is at ``up_data`` in cycle *m* + 1. A chunk that is not held
+keeps this timing through every stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 12 48
+
+   * - Result
+     - Register
+     - Loaded at edge
+     - Value
+   * - Free test
+     - ``decoder.lead_valid`` in ``qps_setup_decoder``
+     - *m* + 1
+     - High when ``up_valid`` was high in cycle *m* and the chunk is not free.
+       The same edge loads ``input_data``.
+   * - Stream decode
+     - ``aggregator.stream`` (8 bits, one-hot) in ``qps_aggregator``
+     - *m* + 8
+     - Bit *s* high for the stream *s* of ``up_meta[2:0]`` in cycle *m*. The
+       same edge loads the sort network's output, which is the aggregator's
+       data input.
+   * - Stall lookup
+     - ``stall_buffer.capture_valid`` in ``qps_stall_buffer``
+     - *m* + 9
+     - High when the chunk still reaches the output stage as valid (it is not
+       free, not dropped by the filter and not a setup chunk taken by the
+       slice) and its stream is held. A stream is held when ``dn_stall`` was
+       high in one of cycles *m* + 6 to *m* + 8 or its store is not empty in
+       cycle *m* + 9. The same edge loads the
+       aggregator's data output, which is the output stage's data input.
+
+A register loaded one edge later than this table gives the wrong value to the
+chunk whose data has just arrived, so each row is checked in simulation and in
+timing.
+
+The checker ``tb/qps_lead_cycle_checks.sv``, bound into every slice, checks
+every row on every transfer of every testbench run with the assertions
+``lead_free_test``, ``lead_stream_decode`` and ``lead_stall_lookup``. They
+name registers inside the slice, which netlists do not keep, so the checker is
+built with the testbench for RTL runs only (``make lead-cycle-bench``). Each
+has a bad case that delays its register by one cycle in a copy of the RTL and
+must stop the run on that assertion (``make lead-cycle-case``). The setup
+slack into each register at the slow corner, on the signed-off slice with its
+parasitics, is reported by ``make lead-cycle-slack`` and must not be negative.
+
+
 Stall budget
 ------------
 

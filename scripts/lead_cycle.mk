@@ -1,0 +1,27 @@
+# lead-cycle results of the slice: assertions on the RTL, bad cases and slack
+LEAD_CYCLE := $(BUILD)/checks/lead_cycle
+LEAD_CASES := free_test_late:lead_free_test stream_decode_late:lead_stream_decode stall_lookup_late:lead_stall_lookup
+
+.PHONY: lead-cycle-bench lead-cycle-case lead-cycle-slack
+
+# every bench run on the RTL with the lead-cycle assertions built in
+lead-cycle-bench:
+	tests/cases/lead_cycle/run_bench $(LEAD_CYCLE)/bench rtl
+
+# Each case delays one result by a cycle in a copy of the RTL, and must stop
+# the run on its own assertion.
+lead-cycle-case:
+	for entry in $(LEAD_CASES); do \
+		case=$${entry%%:*}; assertion=$${entry##*:}; copy=$(LEAD_CYCLE)/$$case; \
+		rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/rtl && \
+		patch -s -d $$copy -p1 < tests/cases/lead_cycle/$$case.patch || exit 1; \
+		! tests/cases/lead_cycle/run_bench $$copy/bench $$copy/rtl wr_stall_short > $$copy/run.log 2>&1 || \
+			{ echo "$$case: the run passed"; exit 1; }; \
+		grep -q "Assertion failed in .*lead_cycle_checks\.$$assertion" $$copy/bench/wr_stall_short.log || \
+			{ echo "$$case: $$assertion did not fire"; exit 1; }; \
+		echo "$$case: $$(grep -m 1 'Assertion failed' $$copy/bench/wr_stall_short.log)"; \
+	done
+
+# worst setup slack into each result register of the signed-off slice
+lead-cycle-slack:
+	LEAD_OUT=$(LEAD_CYCLE)/slack timeout 3600 sta -no_init -exit scripts/lead_cycle.tcl
