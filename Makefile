@@ -11,6 +11,8 @@ all: slice-place top-place
 include flow/slice/slice.mk
 include flow/top/top.mk
 include scripts/checks.mk
+include scripts/lead_cycle.mk
+include flow/handoff.mk
 
 bench:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || exit 1; done
@@ -33,6 +35,7 @@ ci: ci-function ci-flow early
 ci-function:
 	signoff run signoff/qps_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_qps_top -j 8
 	signoff run signoff/qps_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_qps_slice -j 8
+	$(MAKE) lead-cycle-bench lead-cycle-case
 
 ci-flow: slice-place slice-check slice-check-cases
 	TOP_CHECK=tests/cases/top_floorplan_bad/floorplan.def TOP_CHECK_LEFS=tests/cases/top_floorplan_bad/qps_slice.lef \
@@ -41,12 +44,19 @@ ci-flow: slice-place slice-check slice-check-cases
 		if [ $$status -eq 0 ]; then echo "check_top_floorplan passed the bad case"; exit 1; fi
 
 # every level from a clean checkout to GDS, then sign-off and the own checks;
-# the top is made in a second pass so that it reads the routed slice's views
+# the top is made in a second pass so that it reads the routed slice's views,
+# while the slice's sign-off runs beside it
 signoff:
 	$(MAKE) slice-gds slice-views
-	$(MAKE) top-gds
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/qps_slice.toml --out $(BUILD)/signoff/qps_slice -j 8 || status=1; \
-	signoff run signoff/qps_top.toml --out $(BUILD)/signoff/qps_top -j 8 || status=1; \
-	$(MAKE) -k xprop scan-shift flat-timing targets checks-cases ir-maps || status=1; \
+	signoff run signoff/qps_slice.toml --out $(BUILD)/signoff/qps_slice -j 8 --record \
+		> $(BUILD)/signoff/qps_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) top-gds || status=1; \
+	wait $$slice || status=1; \
+	cat $(BUILD)/signoff/qps_slice.log; \
+	[ $$status -eq 0 ] || exit 1; \
+	signoff run signoff/qps_top.toml --out $(BUILD)/signoff/qps_top -j 8 --record || status=1; \
+	$(MAKE) -k xprop scan-shift flat-timing targets checks-cases lead-cycle-slack ir-maps peak-report \
+		views views-check views-check-cases || status=1; \
 	exit $$status

@@ -1,0 +1,239 @@
+source flow/top/settings.tcl
+set_thread_count 2
+set corner $::env(TOP_CORNER)
+set views $::env(TOP_VIEWS_OUT)
+
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock-to-output.
+read_db $build/6_final.odb
+set corners [list $corner]
+source flow/common/libraries.tcl
+read_liberty -corner $corner $slice_views/qps_slice_$corner.lib
+source flow/common/parasitics.tcl
+
+# The signed-off parasitics are read ahead of the constraints, as the sign-off
+# run reads them, so that the budgets refer to the same register.
+read_spef $::env(TOP_SPEF)
+
+# model constraints without the port driver and the derates, as for the slice
+set sdc [open constraints/qps_top_func.sdc]
+set lines [split [read $sdc] \n]
+close $sdc
+set sdc_file $views/qps_top_model.sdc
+set sdc [open $sdc_file w]
+puts $sdc "# written by flow/top/views.tcl from constraints/qps_top_func.sdc"
+puts $sdc [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_timing_derate)}] \n]
+close $sdc
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+foreach name [array names ::clock_arrival::chosen] {
+  puts "views: budgets refer to $name"
+}
+
+source flow/common/timing_model.tcl
+set lib_file $views/qps_top_$corner.lib
+write_block_model qps_top_$corner qps_top $lib_file $corner ff
+
+# the clock pin must carry the insertion delay
+set channel [open $lib_file]
+set text [read $channel]
+close $channel
+foreach type {min_clock_tree_path max_clock_tree_path} {
+  if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+    error "views: no $type on the clock pin of $lib_file"
+  }
+  puts [format "views: %s %s rise %.1f ps" $corner $type $value]
+}
+
+if {$corner ne "ss"} {
+  exit
+}
+
+# abstract
+# write_abstract_lef gives the bounding box as the outline and covers it
+# whole on every layer. The pins and obstructions below are drawn again from
+# the database so that the notch stays free and the supply enters only where
+# the chip's bumps land.
+set raw_lef $views/qps_top_raw.lef
+write_abstract_lef -bloat_occupied_layers $raw_lef
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {[$die xMax] / double($dbu)}]
+set height [expr {[$die yMax] / double($dbu)}]
+set points [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$points size]} {incr i} {
+  set point [$points get $i]
+  if {[$point x] > [$die xMin] && [$point x] < [$die xMax] && [$point y] > [$die yMin] && [$point y] < [$die yMax]} {
+    set notch_x [expr {[$point x] / double($dbu)}]
+    set notch_y [expr {[$point y] / double($dbu)}]
+  }
+}
+set outline [list [list 0 0 $width $notch_y] [list 0 $notch_y $notch_x $height]]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc subtract {boxes cut} {
+  lassign $cut cx0 cy0 cx1 cy1
+  set kept {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+      lappend kept $box
+      continue
+    }
+    if {$cx0 > $x0} { lappend kept [list $x0 $y0 $cx0 $y1] }
+    if {$cx1 < $x1} { lappend kept [list $cx1 $y0 $x1 $y1] }
+    set left [expr {max($x0, $cx0)}]
+    set right [expr {min($x1, $cx1)}]
+    if {$cy0 > $y0} { lappend kept [list $left $y0 $right $cy0] }
+    if {$cy1 < $y1} { lappend kept [list $left $cy1 $right $y1] }
+  }
+  return $kept
+}
+
+proc rects {boxes indent} {
+  set lines {}
+  foreach box $boxes {
+    lappend lines [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$box]
+  }
+  return $lines
+}
+
+# signal pin shapes, widened across their track by the layer's spacing
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set space [um [$layer getSpacing]]
+      set cut [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        lset cut 1 [expr {[lindex $cut 1] - $space}]
+        lset cut 3 [expr {[lindex $cut 3] + $space}]
+      } else {
+        lset cut 0 [expr {[lindex $cut 0] - $space}]
+        lset cut 2 [expr {[lindex $cut 2] + $space}]
+      }
+      lappend pin_cuts([$layer getName]) $cut
+    }
+  }
+}
+
+# M9 straps of each supply net
+foreach net {VDD VSS} {
+  set straps($net) {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps($net) [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      }
+    }
+  }
+}
+
+# supply pins
+# Each bump off the notch gives its rail a port made of the rail's own M9
+# straps under the 16 um landing. The other rail's straps under the landing
+# stay obstructions.
+source flow/top/bumps.tcl
+set half [expr {$bump_landing / 2}]
+set columns [bump_rows $width]
+set rows [bump_rows $height]
+foreach net {VDD VSS} {
+  set ports($net) {}
+  set landed($net) $straps($net)
+}
+for {set column 0} {$column < [llength $columns]} {incr column} {
+  for {set row 0} {$row < [llength $rows]} {incr row} {
+    set x [lindex $columns $column]
+    set y [lindex $rows $row]
+    if {$x + $half > $notch_x && $y + $half > $notch_y} {
+      continue
+    }
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set port {}
+    foreach strap $straps($net) {
+      lassign $strap x0 y0 x1 y1
+      if {abs(($x0 + $x1) / 2 - $x) > $half || $y0 > $y - $half || $y1 < $y + $half} {
+        continue
+      }
+      set landing [list $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]]
+      lappend port $landing
+      set landed($net) [subtract $landed($net) $landing]
+    }
+    if {![llength $port]} {
+      error "views: the $net bump at ($x, $y) lands on no $net strap"
+    }
+    lappend ports($net) $port
+  }
+}
+
+# rewrite the abstract
+set channel [open $raw_lef]
+set lines [split [read $channel] \n]
+close $channel
+set written {}
+set skip 0
+set obstruction_layers {}
+foreach line $lines {
+  if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line]} {
+    set skip 1
+  } elseif {$skip == 1 && [regexp {^\s*END (VDD|VSS)\s*$} $line]} {
+    set skip 0
+    continue
+  } elseif {[regexp {^\s*OBS\s*$} $line]} {
+    set skip 2
+  } elseif {$skip == 2 && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+    lappend obstruction_layers $layer
+  } elseif {$skip == 2 && [regexp {^\s*END\s*$} $line]} {
+    set skip 0
+    continue
+  } elseif {[regexp {^END qps_top} $line]} {
+    break
+  }
+  if {!$skip} {
+    lappend written $line
+  }
+}
+foreach {net use} {VDD POWER VSS GROUND} {
+  lappend written "  PIN $net" "    DIRECTION INOUT ;" "    USE $use ;"
+  foreach port $ports($net) {
+    lappend written "    PORT" "      LAYER M9 ;" {*}[rects $port "        "] "    END"
+  }
+  lappend written "  END $net"
+}
+
+# The kit's technology LEF keeps its OVERLAP layer commented out, so a reader
+# needs that layer defined to take the outline below.
+lappend written "  OBS" "    LAYER OVERLAP ;" {*}[rects $outline "      "]
+foreach layer $obstruction_layers {
+  # the chip's bumps come down from the pad layer
+  if {$layer eq "Pad"} {
+    continue
+  }
+  if {$layer eq "M9"} {
+    set boxes [concat $landed(VDD) $landed(VSS)]
+  } else {
+    set boxes $outline
+    if {[info exists pin_cuts($layer)]} {
+      foreach cut $pin_cuts($layer) {
+        set boxes [subtract $boxes $cut]
+      }
+    }
+  }
+  lappend written "    LAYER $layer ;" {*}[rects $boxes "      "]
+}
+lappend written "  END" "END qps_top" "" "END LIBRARY" ""
+
+set channel [open $views/qps_top.lef w]
+puts -nonewline $channel [join $written \n]
+close $channel
+puts [format "views: abstract with %d VDD and %d VSS bump ports, obstructions on %d layers" \
+  [llength $ports(VDD)] [llength $ports(VSS)] [expr {[llength $obstruction_layers] + 1}]]
