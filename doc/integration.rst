@@ -1,0 +1,374 @@
+Jongsong-QPS integration
+========================
+
+Each of the chip's eight query pipelines is one ``qps_top`` block, an L-shaped
+hard block in ASAP7 that holds four ``qps_slice`` instances and 25 register
+files. It has one clock, one reset, two AXI4-Stream ports with their stall
+vectors, and 16 scan chains. Supply comes from the bump array of the chip onto
+the M9 mesh of the block. The eight blocks are identical, and everything below
+is given for one block in orientation R0, in um from the lower-left corner of
+its die. The figures come from top run 10 and its sign-off, which ends in
+SIGNOFF PASS.
+
+
+Outline and orientation
+-----------------------
+
+The die is a 1.5:1 rectangle less a notch at its top right, which holds the
+PCIe controller (``flow/top/floorplan.tcl``). The block is built and signed
+off in R0 only, and another orientation carries the pins, straps and bump
+sites below with it.
+
+.. list-table:: Outline of qps_top (top run 10)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - die, bounding box
+     - 415.830 x 277.220
+   * - notch
+     - 166.332 x 124.749, from (249.498, 152.471) to (415.830, 277.220)
+   * - outline, counter-clockwise
+     - (0, 0), (415.830, 0), (415.830, 152.471), (249.498, 152.471), (249.498,
+       277.220), (0, 277.220)
+   * - core
+     - about 1 um inside the die and the notch, bounding box (1.026, 1.080) to
+       (414.828, 276.210)
+
+No cell, wire or strap of the block lies in the notch. The database of the
+block keeps a placement blockage and an obstruction on each layer over it, and
+the supply straps under it end 1 um short of its edge. Over the L, the signals
+of the block use the layers up to M7 and its supply mesh uses M8 and M9 to
+within 1 um of the die edge. Chip wiring therefore does not cross the block.
+Chip signals reach the block in the notch, and supply reaches it from above
+through the bumps.
+
+
+Pins
+----
+
+Signal pins sit on the two inner edges of the notch and are spread along each
+edge from 2 um beyond the inside corner. The ingress side faces the DMA
+engine, which abuts the vertical edge, and the egress side faces the result
+writer across the notch (``flow/top/pins.tcl``).
+
+.. list-table:: Signal pins (top run 10)
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Edge
+     - Pins
+     - Placement
+   * - vertical, x = 249.498
+     - M4, 0.3 x 0.024, 0.336 pitch
+     - Counted upward from the inside corner.
+   * - horizontal, y = 152.471
+     - M5, 0.024 x 0.3, 0.48 pitch
+     - Counted rightward from the inside corner.
+
+.. list-table:: Pin order (centres)
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Ports
+     - Edge
+     - First centre
+     - Last centre
+   * - ``clk``
+     - vertical
+     - y = 154.620
+     -
+   * - ``rst_n``
+     - vertical
+     - y = 154.956
+     -
+   * - ``scan_en``
+     - vertical
+     - y = 155.292
+     -
+   * - ``scan_in[0]`` to ``[15]``
+     - vertical
+     - y = 155.628
+     - y = 160.668
+   * - ``dma_stall[0]`` to ``[7]``
+     - vertical
+     - y = 161.004
+     - y = 163.356
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - vertical
+     - y = 163.692
+     - y = 164.028
+   * - ``s_axis_tuser[0]`` to ``[31]``
+     - vertical
+     - y = 164.364
+     - y = 174.780
+   * - ``s_axis_tdata[0]`` to ``[255]``
+     - vertical
+     - y = 175.116
+     - y = 260.796
+   * - ``scan_out[0]`` to ``[7]``
+     - horizontal
+     - x = 251.772
+     - x = 255.132
+   * - ``m_axis_tdata[0]`` to ``[255]``
+     - horizontal
+     - x = 255.612
+     - x = 378.012
+   * - ``m_axis_tuser[0]`` to ``[31]``
+     - horizontal
+     - x = 378.492
+     - x = 393.372
+   * - ``m_axis_tlast``, ``m_axis_tvalid``
+     - horizontal
+     - x = 393.852
+     - x = 394.332
+   * - ``wr_stall[0]`` to ``[7]``
+     - horizontal
+     - x = 394.812
+     - x = 398.172
+   * - ``scan_out[8]`` to ``[15]``
+     - horizontal
+     - x = 398.652
+     - x = 402.012
+
+In the database of the block the supply pins are the M9 straps of the mesh,
+1.8 um wide at a 6.0 um pitch, 69 for each net. ``VDD`` straps are centred at
+x = 5.026 + 6 *k* and ``VSS`` straps at x = 2.026 + 6 *k*. Left of the notch
+they run from y = 1.071 to 276.219, except the ``VSS`` strap at x = 248.026
+beside the edge of the notch, which ends at y = 152.980. Under the notch they
+end at y = 151.471. The abstract gives each net only the pieces of its straps
+under its bump landings.
+
+
+Supply and bumps
+----------------
+
+The block expects a bump wherever a 16 um landing on the 50 um bump array lies
+on its M9 mesh and off the notch (``flow/top/bumps.tcl``). The array is
+centred on the die, with bump centres at x = 32.915 + 50 *i* (*i* from 0 to 7)
+and y = 13.61 + 50 *j* (*j* from 0 to 5). Of those 48 sites, nine lie over the
+notch, which leaves 39 bumps, 19 on ``VDD`` and 20 on ``VSS``. The bump at
+(32.915, 13.61) is ``VDD``, and the nets alternate in both directions.
+*Jongsong-QPS power grid*, section Bump array, gives the net of each bump.
+
+Each of the eight placements must put these sites on the bump array of the
+chip. The array has an even number of columns and of rows. A placement
+mirrored about one axis therefore finds ``VSS`` at the lower-left site where
+R0 has ``VDD``, while R180 keeps the pattern.
+
+.. list-table:: Power and static drop on the peak workload (top run 10)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - power at TT, 0.7 V, slices included
+     - 234.6 mW (an estimate, see Estimates)
+   * - static drop on ``VDD``
+     - 9.36 mV, 1.34% (limit 1.8%)
+   * - static drop on ``VSS``
+     - 11.26 mV, 1.61% (limit 1.8%)
+
+Sign-off feeds each net at fixed points on the M9 straps under its bump
+landings. These drops therefore leave out everything above the landing, such
+as the bumps and the package. The limit is the share of the top in the 3% that
+the specification allows at 1.25 times the peak workload (*Jongsong-QPS power
+grid*, section IR-drop budget).
+
+
+Clock
+-----
+
+``clk`` is the only clock pin. In functional mode it carries the 1.0 GHz core
+clock, and in shift mode the tester's shift clock, which the clock controller
+of the chip selects ahead of the pin. The clock tree of the block reaches
+1,664 top flip-flops, the five queue register files and the four slices. It
+clocks each slice pin ahead of the top flip-flops by the insertion delay of
+the slice.
+
+.. list-table:: Clock insertion and spread (top run 10)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - mean arrival at the top flip-flops
+     - 459.4 ps
+     - 345.8 ps
+     - 281.3 ps
+   * - top port registers about that mean
+     - -22.4 to +26.6 ps
+     - -17.5 to +28.4 ps
+     - -16.6 to +29.4 ps
+   * - slices' flip-flops about that mean
+     - -18.4 to -9.1 ps
+     - -12.9 to -8.1 ps
+     - -9.3 to -6.9 ps
+   * - slice insertion, ``clk`` pin to flip-flops
+     - 230.2 ps
+     - 173.6 ps
+     - 141.7 ps
+
+The mean arrivals are the figures of sign-off, and the spreads come from the
+report of the flow on the routed top (``build/qps_top/6_final.rpt``). Taken
+over the port registers of both levels, which includes the ``dn_stall``
+register of slice 3 that ``wr_stall`` enters, the arrivals span 437.0 to 493.6
+ps at SS and 264.6 to 310.6 ps at FF (``scripts/targets.tcl``). The clock pin
+slew is 19.0 ps at TT.
+
+The port budgets below count from the mean arrival at the registers of the
+block. The clock tree of the chip must therefore balance ``clk`` as a sink
+with the insertion above, so that the registers of the DMA engine and the
+result writer are clocked at that mean. Skew and jitter between them must fit
+in the uncertainty that the constraints of the block carry, 30 ps for setup
+and 8 ps for hold.
+
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous to ``clk``. It passes a two-stage
+synchronizer in the top, and the constraints bound its delay from the pin to
+the first stage to 1 ns, with no hold check. The chip must hold ``rst_n`` low
+for at least 8 cycles with the clock running, and nothing is reset while the
+clock is stopped. The first chunk accepted after reset is the one whose
+metadata ``s_axis`` presents at the third rising edge of ``clk`` after
+``rst_n`` rises, with its data at the fourth. ``dma_stall`` is all ones from
+the third edge after ``rst_n`` falls to the third edge after it rises.
+*Jongsong-QPS interface*, section Reset, gives the whole sequence at the
+ports.
+
+
+Port budgets and loads
+----------------------
+
+The budgets are the time taken outside the block, as input or output delays
+from the mean clock arrival (``constraints/qps_top_func.sdc``,
+``constraints/qps_top_shift.sdc``, ``signoff/qps_top.limits.toml``). The
+inputs, ``clk`` included, are timed as driven by a ``BUFx4_ASAP7_75t_R``, and
+the nets are held to a 320 ps transition.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 24 22 22 12 20
+
+   * - Ports
+     - Functional mode (max, min)
+     - Shift mode (max, min)
+     - Load
+     - Outside the block
+   * - ``s_axis_*``
+     - input 400 ps, 0 ps
+     - as functional
+     -
+     - DMA engine, abutting
+   * - ``dma_stall[7:0]``
+     - output 450 ps, 0 ps
+     - as functional
+     - 4 fF
+     - DMA engine
+   * - ``m_axis_*``
+     - output 500 ps, 0 ps
+     - as functional
+     - 10 fF
+     - result writer, across the notch
+   * - ``wr_stall[7:0]``
+     - input 450 ps, 0 ps
+     - as functional
+     -
+     - result writer
+   * - ``scan_in[15:0]``
+     - input 400 ps, 0 ps
+     - input 4.0 ns, 0 ns
+     -
+     - chip test access
+   * - ``scan_out[15:0]``
+     - output 500 ps, 0 ps
+     - output 5.0 ns, 0 ns
+     - 4 fF
+     - chip test access
+   * - ``rst_n``
+     - 1 ns from pin to the synchronizer, no hold
+     - as functional
+     -
+     - chip reset
+   * - ``scan_en``
+     - constant 0
+     - constant 1
+     -
+     - chip test access
+
+``wr_stall`` enters the ``dn_stall`` input register of slice 3 with no
+register in the top. The stall rule of each port is given in *Jongsong-QPS
+interface*, section Flow control.
+
+
+Scan
+----
+
+The 16 chains run from ``scan_in[j]`` to ``scan_out[j]`` and hold 2,364 to
+2,494 flip-flops each. ``scan_in`` enters on the ingress edge beside ``clk``.
+``scan_out[0]`` to ``[7]`` leave at the inside corner of the egress edge, and
+``scan_out[8]`` to ``[15]`` at its far end. With ``scan_en`` high the chains
+shift on ``clk`` at up to 100 MHz. ``scan_en`` is constant in each timing
+mode, and its delay is not timed. The chip must let it settle before the next
+edge of ``clk``. *Jongsong-QPS test* gives the chains, their segments and
+their results.
+
+
+Hand-off views
+--------------
+
+``make views`` writes the timing models and the abstract of each level and
+collects them with its final products in ``build/<level>/handoff/``. Chip
+integration needs those of ``qps_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``qps_top.gds``
+     - The routed block with the slices' layouts merged in. The 25 register
+       file cells are empty, because the kit has no layout for
+       ``fakeregfile_128x64``.
+   * - ``qps_top.lef``
+     - The abstract of the L with the notch left free, the signal pins, and
+       the supply pins on the M9 straps under the bump landings.
+   * - ``qps_top_ss.lib``, ``qps_top_tt.lib``, ``qps_top_ff.lib``
+     - Timing models, with the clock insertion on the ``clk`` pin. The FF
+       model is written at the early arrivals, for hold.
+   * - ``qps_top.v``
+     - Netlist of the routed top, with the four slices as ``qps_slice``
+       instances. The slice's netlist is in its own folder.
+   * - ``qps_top_ss.spef``, ``qps_top_tt.spef``, ``qps_top_ff.spef``
+     - Parasitics of the sign-off run for each corner. ASAP7 has one set of
+       extraction rules, and the three carry the same parasitics.
+   * - ``qps_top_func.sdc``, ``qps_top_shift.sdc``
+     - The block's constraints of each mode. They source the sign-off
+       command's ``/opt/signoff/sdc.tcl`` to count the port budgets from the
+       mean clock arrival.
+
+
+Estimates
+---------
+
+The register file ``fakeregfile_128x64`` has a typical Liberty view only (TT,
+0.7 V). It is read as is at SS and FF and derated by 10% early and late in
+place of the 5% on the other cells. The timing of a path that starts or ends
+at a register file, in these views and in the figures above, is therefore an
+estimate.
+
+Its power is counted at its Liberty figure of 5.5 mW for each macro on the
+peak workload, against the 3 mW that the specification takes. The 25 register
+files account for about 138 mW of the 234.6 mW of the block, and the power and
+both static drops are estimates.
+
+Sign-off of the top times the slices by their Liberty views. Flat timing of
+both levels together meets every check except hold at FF in the functional
+mode, which misses by 2.7 ps at one scan input of the egress (*Jongsong-QPS
+test*, section Shift-mode timing). The miss is listed in ``signoff/pending``.
