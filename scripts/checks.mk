@@ -2,7 +2,7 @@
 CHECKS := $(BUILD)/checks
 checks_latest = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[3-6]_*.odb)))
 
-.PHONY: xprop scan-shift flat-timing targets checks-cases ir-maps peak-report
+.PHONY: xprop scan-shift flat-timing targets checks-cases ir-maps peak-report pictures
 
 # four-state simulation from unknown inputs through reset, RTL and final netlists
 xprop:
@@ -54,3 +54,10 @@ ir-maps:
 peak-report:
 	python3 scripts/peak_report.py $(BUILD)/signoff/qps_slice/report.json $(BUILD)/signoff/qps_top/report.json \
 		doc/peak_figures.rst "commit $$(git rev-parse --short HEAD)"
+
+# routed layouts of both levels for the README and the run records
+pictures:
+	mkdir -p runs/pictures
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/qps_top/6_final.def runs/pictures/qps_top.png 600 \
+		$(BUILD)/qps_slice/views/qps_slice.lef
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/qps_slice/6_final.def runs/pictures/qps_slice.png 600

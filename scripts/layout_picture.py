@@ -22,9 +22,24 @@ if layout_file.endswith(".def"):
     options.lefdef_config.read_lef_with_def = False
     # cells, macros and supply straps; signal wires would hide the floorplan
     options.lefdef_config.produce_routing = False
+    options.lefdef_config.produce_blockages = False
+    options.lefdef_config.produce_placement_blockages = False
+    options.lefdef_config.produce_regions = False
+    options.lefdef_config.produce_labels = False
+    options.lefdef_config.produce_lef_labels = False
+
+# Pin labels run across the notch of the L-shaped top and hide its outline,
+# so the picture has no text.
+layout = db.Layout()
+layout.read(layout_file, options)
+for cell in layout.each_cell():
+    for index in layout.layer_indexes():
+        shapes = cell.shapes(index)
+        for text in list(shapes.each(db.Shapes.STexts)):
+            shapes.erase(text)
 
 view = lay.LayoutView()
-view.load_layout(layout_file, options, True)
+view.show_layout(layout, True)
 properties = os.path.join(platform, "KLayout", "asap7.lyp")
 if layout_file.endswith(".gds") and os.path.exists(properties):
     view.load_layer_props(properties)
@@ -36,6 +51,7 @@ if layout_file.endswith(".gds"):
         node = layer.current()
         node.visible = node.source_layer in metals and node.source_datatype == 0
         layer.next()
+view.set_config("text-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(picture, pixels, pixels)
