@@ -58,5 +58,5 @@ signoff:
 	[ $$status -eq 0 ] || exit 1; \
 	signoff run signoff/qps_top.toml --out $(BUILD)/signoff/qps_top -j 8 --record || status=1; \
 	$(MAKE) -k xprop scan-shift flat-timing targets checks-cases lead-cycle-slack ir-maps peak-report \
-		views views-check views-check-cases || status=1; \
+		views views-check views-check-cases model-check pictures || status=1; \
 	exit $$status

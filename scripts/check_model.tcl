@@ -44,6 +44,41 @@ proc port_slacks {} {
   return $slacks
 }
 
+# clock arrival after the clock port's driver, at its nearest load, in ps
+proc pin_clock_arrival {net side} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+    if {$path ne "NULL"} {
+      lappend times [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+
+# delay of each input's driver on its worst path, in ps
+proc driver_delays {} {
+  set delays {}
+  foreach port [get_ports * -filter "direction == input"] {
+    if {[get_full_name $port] eq "clk"} {
+      continue
+    }
+    set row [list [get_full_name $port]]
+    foreach side {max min} {
+      set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+      if {[llength $ends]} {
+        set points [get_property [lindex $ends 0] points]
+        lappend row [format %.3f [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]]
+      } else {
+        lappend row 0
+      }
+    }
+    lappend delays $row
+  }
+  return $delays
+}
+
 # port budgets as the specification gives them, from the registers' mean
 # clock arrival
 set budgets {
@@ -94,6 +129,12 @@ if {$::env(MODEL_STEP) eq "run"} {
     puts $table [join $row \t]
   }
   close $table
+  set table [open $out/run_drivers_$corner.tsv w]
+  puts $table [join [list clk [pin_clock_arrival clk min] [pin_clock_arrival clk max]] \t]
+  foreach row [driver_delays] {
+    puts $table [join $row \t]
+  }
+  close $table
 
   # wrapper with the top's ports
   set channel [open $::env(MODEL_NETLIST)]
@@ -120,7 +161,11 @@ read_liberty $::env(MODEL_LIB)
 read_verilog $out/qps_top_wrapper.v
 link_design qps_top_wrapper
 
+# The clock is propagated, as in the run. With an ideal clock OpenSTA takes
+# the model's clock tree path off its checks and leaves it in the
+# clock-to-output arcs.
 create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [get_clocks clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
@@ -131,7 +176,7 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [get_ports m_axis_*]
 set_load 4 [get_ports {dma_stall[*] scan_out[*]}]
-set_max_delay 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 set channel [open $out/offsets_$corner.tsv]
@@ -140,13 +185,41 @@ foreach line [split [string trim [read $channel]] \n] {
   set offsets($pattern,$side) $offset
 }
 close $channel
+# A later reference register delays the data at the inputs and relaxes the
+# outputs, so the offset is added to input budgets and taken off output ones.
 foreach {direction pattern max min} $budgets {
-  set command [expr {$direction eq "input" ? "set_input_delay" : "set_output_delay"}]
-  $command -clock clk -max [expr {$max + $offsets($pattern,max)}] [get_ports $pattern]
-  $command -clock clk -min [expr {$min + $offsets($pattern,min)}] [get_ports $pattern]
+  if {$direction eq "input"} {
+    set_input_delay -clock clk -max [expr {$max + $offsets($pattern,max)}] [get_ports $pattern]
+    set_input_delay -clock clk -min [expr {$min + $offsets($pattern,min)}] [get_ports $pattern]
+  } else {
+    set_output_delay -clock clk -max [expr {$max - $offsets($pattern,max)}] [get_ports $pattern]
+    set_output_delay -clock clk -min [expr {$min - $offsets($pattern,min)}] [get_ports $pattern]
+  }
+}
+
+# The run's drivers see the extracted port nets, the wrapper's the model's
+# lumped pin capacitance. Their difference is measured on both sides and kept
+# apart from the model's own.
+set channel [open $out/run_drivers_$corner.tsv]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign [split $line \t] name max min
+  set run_driver($name) [list $max $min]
+}
+close $channel
+lassign $run_driver(clk) run_clock_early run_clock_late
+set clock_early [pin_clock_arrival clk min]
+set clock_late [pin_clock_arrival clk max]
+foreach row [driver_delays] {
+  lassign $row name max min
+  set driver($name) [list $max $min]
 }
 
 # comparison
+# The slow view holds the late clock-to-output and the fast view the early one,
+# so output hold at SS and output setup at FF are reported without a limit.
+# rst_n has no clocked budget, only a max delay that ignores clock latency, so
+# its setup arc is left as write_timing_model gives it and is reported too.
+set unlimited [expr {$corner eq "ff" ? "output setup" : "output hold"}]
 set channel [open $out/run_$corner.tsv]
 foreach line [split [string trim [read $channel]] \n] {
   lassign [split $line \t] name direction setup hold
@@ -154,38 +227,55 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 set table [open $out/model_$corner.tsv w]
-puts $table "port\tdirection\trun_setup\tmodel_setup\trun_hold\tmodel_hold"
-set differences {}
-set worst {}
+puts $table [join {port direction run_setup model_setup driver_setup run_hold model_hold driver_hold} \t]
+set rows {}
+set status 0
 foreach row [port_slacks] {
   lassign $row name direction setup hold
   lassign $run($name) run_setup run_hold
-  puts $table [join [list $name $direction $run_setup $setup $run_hold $hold] \t]
-  foreach side {setup hold} model [list $setup $hold] own [list $run_setup $run_hold] {
+  if {$direction eq "input"} {
+    set data [expr {[lindex $driver($name) 0] - [lindex $run_driver($name) 0]}]
+    set data_early [expr {[lindex $driver($name) 1] - [lindex $run_driver($name) 1]}]
+    set parts [list [expr {$clock_early - $run_clock_early - $data}] [expr {$data_early - ($clock_late - $run_clock_late)}]]
+  } else {
+    set parts [list [expr {$run_clock_late - $clock_late}] [expr {$clock_early - $run_clock_early}]]
+  }
+  puts $table [join [list $name $direction $run_setup $setup [format %.2f [lindex $parts 0]] $run_hold $hold [format %.2f [lindex $parts 1]]] \t]
+  foreach side {setup hold} model [list $setup $hold] own [list $run_setup $run_hold] part $parts {
     if {$model eq "-" || $own eq "-"} {
       if {$model ne $own} {
         puts "FAIL $corner $side $name: run $own ps, model $model ps"
+        set status 1
       }
       continue
     }
-    lappend differences [list [expr {$model - $own}] $name $side $own $model]
-    lappend worst [list $own $name $side $model]
+    set class "$direction $side"
+    if {$name eq "rst_n"} {
+      set class "rst_n $side"
+    }
+    lappend rows [list $class $name $own $model $part [expr {$model - $own - $part}]]
   }
 }
 close $table
 
-foreach item [lrange [lsort -real -index 0 $worst] 0 5] {
-  lassign $item own name side model
-  puts [format "worst %s %-20s %-5s run %7.2f model %7.2f difference %+6.2f ps" $corner $name $side $own $model [expr {$model - $own}]]
+# worst difference of each class of port
+foreach class [lsort -unique [lmap row $rows {lindex $row 0}]] {
+  set members [lsearch -all -inline -index 0 $rows $class]
+  set worst [lindex [lsort -real -decreasing -command {apply {{a b} {expr {abs($a) < abs($b) ? -1 : abs($a) > abs($b)}}}} -index 5 $members] 0]
+  lassign $worst class name own model part rest
+  set limited [expr {$class ne $unlimited && ![string match rst_n* $class]}]
+  puts [format "port %s %-12s %3d ports, worst %-20s run %7.2f model %7.2f driver %+6.2f model alone %+6.2f ps%s" \
+    $corner $class [llength $members] $name $own $model $part $rest [expr {$limited ? "" : " (no limit)"}]]
+  if {$limited && abs($rest) > $limit} {
+    set status 1
+  }
 }
-set sorted [lsort -real -index 0 [lmap item $differences {lreplace $item 0 0 [expr {abs([lindex $item 0])}]}]]
-foreach item [lrange [lreverse $sorted] 0 9] {
-  lassign $item size name side own model
-  puts [format "port %s %-20s %-5s run %7.2f model %7.2f difference %+6.2f ps" $corner $name $side $own $model [expr {$model - $own}]]
+foreach row [lrange [lsort -real -index 2 $rows] 0 3] {
+  lassign $row class name own model part rest
+  puts [format "worst %s %-20s %-12s run %7.2f model %7.2f" $corner $name $class $own $model]
 }
-set largest [lindex [lreverse $sorted] 0 0]
-if {$largest > $limit} {
-  puts [format "FAIL model %s: ports differ from the run by up to %.2f ps (limit %.1f)" $corner $largest $limit]
+if {$status} {
+  puts [format "FAIL model %s: a port differs from the run by more than %.1f ps beyond its driver" $corner $limit]
   exit 1
 }
-puts [format "PASS model %s: %d port slacks within %.2f ps of the run" $corner [llength $differences] $largest]
+puts [format "PASS model %s: %d port slacks within %.1f ps of the run beyond their drivers" $corner [llength $rows] $limit]

@@ -34,6 +34,135 @@ source flow/common/timing_model.tcl
 set lib_file $views/qps_top_$corner.lib
 write_block_model qps_top_$corner qps_top $lib_file $corner ff
 
+# The arcs are moved to the signed-off timing, with the functional drivers and
+# derates put back, because write_timing_model drops the derates and times the
+# pins at zero slew. Every figure counts from the pin, after its driver. The
+# checks keep the on-chip variation, because the level above derates only cell
+# delays. The clock-to-output tables are divided by the derate that the level
+# above applies to them again.
+set side [expr {$corner eq "ff" ? "min" : "max"}]
+foreach line [lsearch -all -inline -regexp $lines {^\s*(set_driving_cell|set_timing_derate)}] {
+  eval $line
+}
+regexp -line {^\s*set_timing_derate -late ([0-9.]+) -cell_delay\s*$} [join $lines \n] -> late_derate
+regexp -line {^\s*set_timing_derate -early ([0-9.]+) -cell_delay\s*$} [join $lines \n] -> early_derate
+regexp -line {^\s*set_clock_uncertainty -setup ([0-9.]+)} [join $lines \n] -> setup_uncertainty
+regexp -line {^\s*set_clock_uncertainty -hold ([0-9.]+)} [join $lines \n] -> hold_uncertainty
+set derate [expr {$side eq "min" ? $early_derate : $late_derate}]
+set period [get_property [get_clocks clk] period]
+
+# The clock pin's arrival is its driver's delay, read at the nearest load
+# because the port's own vertex holds no driver delay.
+proc pin_clock_arrival {side} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+    if {$path ne "NULL"} {
+      lappend times [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+set clock_early [pin_clock_arrival min]
+set clock_late [pin_clock_arrival max]
+set clock_side [expr {$side eq "min" ? $clock_early : $clock_late}]
+
+# clock-to-output of each output at its signed-off load, rise and fall
+set targets [dict create]
+set loads [dict create]
+foreach port [get_ports -quiet * -filter "direction == output"] {
+  set name [get_full_name $port]
+  foreach rise_fall {rise fall} {
+    set signed [timing_model_port_arrival $port $side $rise_fall]
+    if {$signed ne ""} {
+      dict set targets $name $rise_fall [expr {($signed - $clock_side) / $derate}]
+    }
+  }
+  if {![dict exists $targets $name]} {
+    continue
+  }
+  sta::redirect_string_begin
+  report_net -digits 4 $name
+  set report [sta::redirect_string_end]
+  if {![regexp {Total capacitance: (?:[0-9.]+-)?([0-9.]+)} $report -> load]} {
+    error "views: no capacitance for $name in: $report"
+  }
+  dict set loads $name $load
+}
+
+# linear in the load, as the timer reads a table of one axis
+proc table_value {index values load} {
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $load} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# setup and hold of each input with a clocked budget, from its pin
+set checks [dict create]
+foreach port [get_ports -quiet * -filter "direction == input"] {
+  foreach rise_fall {rise fall} {
+    foreach check {setup hold} path_side {max min} {
+      set ends [find_timing_paths -path_delay $path_side -${rise_fall}_from $port -group_path_count 1]
+      if {[llength $ends] != 1 || [get_property [lindex $ends 0] startpoint_clock] eq ""} {
+        continue
+      }
+      set points [get_property [lindex $ends 0] points]
+      set pin_arrival [get_property [lindex $points 1] arrival]
+      set slack [get_property [lindex $ends 0] slack]
+      if {$check eq "setup"} {
+        set margin [expr {$period - $setup_uncertainty + $clock_early - $pin_arrival - $slack}]
+      } else {
+        set margin [expr {$pin_arrival - $slack - $clock_late - $hold_uncertainty}]
+      }
+      dict set checks [get_full_name $port] $check $rise_fall $margin
+    }
+  }
+}
+
+# rewrite the model
+set channel [open $lib_file]
+set text [split [read $channel] \n]
+close $channel
+set written {}
+set pin ""
+set type ""
+set table ""
+set moved 0
+set replaced 0
+foreach line $text {
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\(} $line -> table]} {
+  } elseif {[regexp {^(\s*)comment\s*:} $line -> indent]} {
+    set line "${indent}comment : \"Estimate: the register file has a typical view only. Setup and hold include the [format %.0f [expr {($late_derate - 1) * 100}]]% on-chip variation, clock-to-output takes the user's derate.\";"
+  } elseif {[regexp {^\s*index_1\("([^"]*)"\);\s*$} $line -> index]} {
+    set index [lmap value [split $index ,] {string trim $value}]
+  } elseif {[regexp {^(\s*)values\("([^"]*)"\);\s*$} $line -> indent values]} {
+    set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
+    if {$type eq "rising_edge" && $table in {cell_rise cell_fall} && [dict exists $targets $pin $edge]} {
+      set values [lmap value [split $values ,] {string trim $value}]
+      set shift [expr {[dict get $targets $pin $edge] - [table_value $index $values [dict get $loads $pin]]}]
+      set values [lmap value $values {format %.5f [expr {$value + $shift}]}]
+      set line "${indent}values(\"[join $values ,]\");"
+      incr moved
+    } elseif {$type in {setup_rising hold_rising} && [dict exists $checks $pin [string range $type 0 end-7] $edge]} {
+      set line [format {%svalues("%.5f");} $indent [dict get $checks $pin [string range $type 0 end-7] $edge]]
+      incr replaced
+    }
+  }
+  lappend written $line
+}
+set channel [open $lib_file w]
+puts -nonewline $channel [join $written \n]
+close $channel
+puts [format "views: %s clock pin at %.2f / %.2f ps, %d clock-to-output tables and %d checks moved to the signed-off timing" \
+  $corner $clock_early $clock_late $moved $replaced]
+
 # the clock pin must carry the insertion delay
 set channel [open $lib_file]
 set text [read $channel]
