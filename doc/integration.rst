@@ -338,10 +338,15 @@ integration needs those of ``qps_top``.
        ``fakeregfile_128x64``.
    * - ``qps_top.lef``
      - The abstract of the L with the notch left free, the signal pins, and
-       the supply pins on the M9 straps under the bump landings.
+       the supply pins on the M9 straps under the bump landings, one port a
+       bump. The L is drawn on ``OVERLAP``, which the kit's technology LEF
+       leaves commented out, so a reader must define that layer.
    * - ``qps_top_ss.lib``, ``qps_top_tt.lib``, ``qps_top_ff.lib``
-     - Timing models, with the clock insertion on the ``clk`` pin. The FF
-       model is written at the early arrivals, for hold.
+     - Timing models, with the clock insertion on the ``clk`` pin. Each arc
+       is moved to the timing of the sign-off run. A Liberty arc has one
+       table, so the SS model holds the late clock-to-output and the FF model
+       the early one: setup must be taken from the SS model and hold from
+       the FF model.
    * - ``qps_top.v``
      - Netlist of the routed top, with the four slices as ``qps_slice``
        instances. The slice's netlist is in its own folder.
