@@ -35,9 +35,13 @@ if {[file exists $build/$source.spef]} {
 }
 
 # The fast view, which the top level signs hold with, is written from the
-# early arrivals (flow/common/timing_model.tcl).
+# early arrivals (flow/common/timing_model.tcl). The input checks take the
+# functional SDC's derates, which the model itself is measured without.
 source flow/common/timing_model.tcl
-write_block_model qps_slice_$corner qps_slice $build/views/qps_slice_$corner.lib $corner ff
+set derates [lsearch -all -inline -regexp $lines {^\s*set_timing_derate}]
+regexp -line {^\s*set_timing_derate -late ([0-9.]+) -cell_delay\s*$} [join $lines \n] -> late_derate
+set comment "Estimate: the register file has a typical view only. Setup and hold include the [format %.0f [expr {($late_derate - 1) * 100}]]% on-chip variation, clock-to-output takes the user's derate."
+write_block_model qps_slice_$corner qps_slice $build/views/qps_slice_$corner.lib $corner ff $derates $comment
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build/views/qps_slice.lef

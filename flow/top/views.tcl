@@ -32,7 +32,10 @@ foreach name [array names ::clock_arrival::chosen] {
 
 source flow/common/timing_model.tcl
 set lib_file $views/qps_top_$corner.lib
-write_block_model qps_top_$corner qps_top $lib_file $corner ff
+set derates [lsearch -all -inline -regexp $lines {^\s*set_timing_derate}]
+regexp -line {^\s*set_timing_derate -late ([0-9.]+) -cell_delay\s*$} [join $lines \n] -> late_derate
+set comment "Estimate: the register file has a typical view only. Setup and hold include the [format %.0f [expr {($late_derate - 1) * 100}]]% on-chip variation, clock-to-output takes the user's derate."
+write_block_model qps_top_$corner qps_top $lib_file $corner ff $derates $comment
 
 # The arcs are moved to the signed-off timing, with the functional drivers and
 # derates put back, because write_timing_model drops the derates and times the
@@ -44,7 +47,6 @@ set side [expr {$corner eq "ff" ? "min" : "max"}]
 foreach line [lsearch -all -inline -regexp $lines {^\s*(set_driving_cell|set_timing_derate)}] {
   eval $line
 }
-regexp -line {^\s*set_timing_derate -late ([0-9.]+) -cell_delay\s*$} [join $lines \n] -> late_derate
 regexp -line {^\s*set_timing_derate -early ([0-9.]+) -cell_delay\s*$} [join $lines \n] -> early_derate
 regexp -line {^\s*set_clock_uncertainty -setup ([0-9.]+)} [join $lines \n] -> setup_uncertainty
 regexp -line {^\s*set_clock_uncertainty -hold ([0-9.]+)} [join $lines \n] -> hold_uncertainty
@@ -138,8 +140,6 @@ foreach line $text {
     set type ""
   } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
   } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\(} $line -> table]} {
-  } elseif {[regexp {^(\s*)comment\s*:} $line -> indent]} {
-    set line "${indent}comment : \"Estimate: the register file has a typical view only. Setup and hold include the [format %.0f [expr {($late_derate - 1) * 100}]]% on-chip variation, clock-to-output takes the user's derate.\";"
   } elseif {[regexp {^\s*index_1\("([^"]*)"\);\s*$} $line -> index]} {
     set index [lmap value [split $index ,] {string trim $value}]
   } elseif {[regexp {^(\s*)values\("([^"]*)"\);\s*$} $line -> indent values]} {
