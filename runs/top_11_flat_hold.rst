@@ -72,6 +72,23 @@ Four more endpoints at the egress fell just below zero (-0.59 to -0.10 ps).
 The top's hold repair works on the new view, so these paths are repaired
 in the next build of the top.
 
+Input checks
+------------
+
+The same study of the top's own view showed a second hand-off fault.
+``write_timing_model`` measures without the SDC's derates, and the level
+above derates a view's cell arcs but not its setup and hold checks, so every
+input check of a block view was nominal. ``write_block_model`` now measures
+each input's setup and hold margin in the same session with and without the
+derates and moves the check by the difference::
+
+   timing model: 1232 input checks at the derated margin (largest move setup 21.07 ps, hold 21.34 ps)   (slice, SS)
+   timing model: 1232 input checks at the derated margin (largest move setup 11.89 ps, hold 12.17 ps)   (slice, FF)
+
+Every move makes the check more pessimistic (FF hold by 9.0 to 12.2 ps). On
+run 10's final top the worst FF hold into a slice input goes from +47.2 ps
+to +37.5 ps (``u_slice0/up_data[56]``), and no endpoint fails.
+
 Not covered here: the slow view still carries late clock-to-output, so hold
 at SS in the top's own run is optimistic by the same few percent. Flat
 timing covers it (+20.0 ps at SS on run 10).
