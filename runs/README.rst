@@ -170,6 +170,30 @@ diagnosis and the fix of each run.
      - 0
      - 0
      - cells 1,580.9 um2, SIGNOFF PASS
+   * - ``top_11_flat_hold``
+     - run 10's final database timed with the early fast view
+     - not run
+     - not run
+     - -4.0 ps
+     - 0
+     - not run
+     - flat timing -2.7 ps at the same endpoint
+   * - ``top_12_hold_repair``, run 10's scripts
+     - clock tree repair on run 10's stitched database
+     - +5.9 ps
+     - 0
+     - +20.0 ps
+     - not run
+     - not run
+     - 3,455 hold buffers, +0.4%
+   * - ``top_12_hold_repair``, fixed
+     - clock tree repair on run 10's stitched database
+     - +6.2 ps
+     - 0
+     - +20.0 ps
+     - not run
+     - not run
+     - 2,548 hold buffers, +0.3%
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock
