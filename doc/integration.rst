@@ -7,8 +7,9 @@ files. It has one clock, one reset, two AXI4-Stream ports with their stall
 vectors, and 16 scan chains. Supply comes from the bump array of the chip onto
 the M9 mesh of the block. The eight blocks are identical, and everything below
 is given for one block in orientation R0, in um from the lower-left corner of
-its die. The figures come from top run 10 and its sign-off, which ends in
-SIGNOFF PASS.
+its die. The figures come from the clean build (commit e3fafcd), in which
+``make signoff`` built both levels from a fresh checkout, and from its
+sign-off, which ends in SIGNOFF PASS at both levels.
 
 
 Outline and orientation
@@ -19,7 +20,7 @@ PCIe controller (``flow/top/floorplan.tcl``). The block is built and signed
 off in R0 only, and another orientation carries the pins, straps and bump
 sites below with it.
 
-.. list-table:: Outline of qps_top (top run 10)
+.. list-table:: Outline of qps_top (clean build)
    :header-rows: 1
    :widths: 40 60
 
@@ -53,7 +54,7 @@ edge from 2 um beyond the inside corner. The ingress side faces the DMA
 engine, which abuts the vertical edge, and the egress side faces the result
 writer across the notch (``flow/top/pins.tcl``).
 
-.. list-table:: Signal pins (top run 10)
+.. list-table:: Signal pins (clean build)
    :header-rows: 1
    :widths: 26 22 52
 
@@ -157,18 +158,18 @@ chip. The array has an even number of columns and of rows. A placement
 mirrored about one axis therefore finds ``VSS`` at the lower-left site where
 R0 has ``VDD``, while R180 keeps the pattern.
 
-.. list-table:: Power and static drop on the peak workload (top run 10)
+.. list-table:: Power and static drop on the peak workload (clean build)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - power at TT, 0.7 V, slices included
-     - 234.6 mW (an estimate, see Estimates)
+     - 234.4 mW (an estimate, see Estimates)
    * - static drop on ``VDD``
-     - 9.36 mV, 1.34% (limit 1.8%)
+     - 9.34 mV, 1.33% (limit 1.8%)
    * - static drop on ``VSS``
-     - 11.26 mV, 1.61% (limit 1.8%)
+     - 11.09 mV, 1.58% (limit 1.8%)
 
 Sign-off feeds each net at fixed points on the M9 straps under its bump
 landings. These drops therefore leave out everything above the landing, such
@@ -187,7 +188,7 @@ of the chip selects ahead of the pin. The clock tree of the block reaches
 clocks each slice pin ahead of the top flip-flops by the insertion delay of
 the slice.
 
-.. list-table:: Clock insertion and spread (top run 10)
+.. list-table:: Clock insertion and spread (clean build)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -196,17 +197,17 @@ the slice.
      - TT
      - FF
    * - mean arrival at the top flip-flops
-     - 459.4 ps
-     - 345.8 ps
-     - 281.3 ps
+     - 460.9 ps
+     - 347.0 ps
+     - 282.3 ps
    * - top port registers about that mean
-     - -22.4 to +26.6 ps
-     - -17.5 to +28.4 ps
-     - -16.6 to +29.4 ps
+     - -24.5 to +22.9 ps
+     - -18.3 to +25.5 ps
+     - -17.4 to +26.8 ps
    * - slices' flip-flops about that mean
-     - -18.4 to -9.1 ps
-     - -12.9 to -8.1 ps
-     - -9.3 to -6.9 ps
+     - -21.5 to -10.9 ps
+     - -14.8 to -9.6 ps
+     - -11.6 to -8.9 ps
    * - slice insertion, ``clk`` pin to flip-flops
      - 230.2 ps
      - 173.6 ps
@@ -215,8 +216,8 @@ the slice.
 The mean arrivals are the figures of sign-off, and the spreads come from the
 report of the flow on the routed top (``build/qps_top/6_final.rpt``). Taken
 over the port registers of both levels, which includes the ``dn_stall``
-register of slice 3 that ``wr_stall`` enters, the arrivals span 437.0 to 493.6
-ps at SS and 264.6 to 310.6 ps at FF (``scripts/targets.tcl``). The clock pin
+register of slice 3 that ``wr_stall`` enters, the arrivals span 436.4 to 493.2
+ps at SS and 264.9 to 309.2 ps at FF (``scripts/targets.tcl``). The clock pin
 slew is 19.0 ps at TT.
 
 The port budgets below count from the mean arrival at the registers of the
@@ -370,10 +371,10 @@ estimate.
 
 Its power is counted at its Liberty figure of 5.5 mW for each macro on the
 peak workload, against the 3 mW that the specification takes. The 25 register
-files account for about 138 mW of the 234.6 mW of the block, and the power and
+files account for about 138 mW of the 234.4 mW of the block, and the power and
 both static drops are estimates.
 
 Sign-off of the top times the slices by their Liberty views. Flat timing of
-both levels together meets every check except hold at FF in the functional
-mode, which misses by 2.7 ps at one scan input of the egress (*Jongsong-QPS
-test*, section Shift-mode timing). The miss is listed in ``signoff/pending``.
+both levels together, from their netlists and parasitics, meets every check
+in both modes at SS and FF. Its least margin is +5.6 ps of hold at FF
+(*Jongsong-QPS test*, section Shift-mode timing).

@@ -5,8 +5,9 @@ Jongsong-QPS is built for full scan. Every flip-flop of both levels is a mux-D
 scan flip-flop, and the flow stitches them into 8 chains in each ``qps_slice``
 and 16 chains in ``qps_top``, where each chain runs through two slices and
 ends in a segment of top flip-flops. The chains shift on ``clk`` while
-``scan_en`` is high. The figures below come from the sign-off databases of
-slice run 07 and top run 10 and from the checks that ran on them.
+``scan_en`` is high. The figures below come from the clean build (commit
+e3fafcd), in which ``make signoff`` built both levels from a fresh checkout,
+and from the checks that ran on its final databases.
 
 
 Scan architecture
@@ -37,13 +38,13 @@ clock gates.
 in each timing mode (case analysis 0 in the functional mode and 1 in shift
 mode), and its delay is therefore timed in neither.
 
-.. list-table:: Scan cells in the sign-off databases
+.. list-table:: Scan cells in the final databases of the clean build
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Item
-     - ``qps_slice`` (run 07)
-     - ``qps_top`` (run 10)
+     - ``qps_slice``
+     - ``qps_top``
      - Block
    * - ``SDFH`` flip-flops
      - 9,299
@@ -84,7 +85,7 @@ um wide, up one column and down the next, from ``scan_in[k]`` on the left (up)
 edge to ``scan_out[k]`` on the right (down) edge. Both pins are on M4 at the
 same height, among the stream pins.
 
-.. list-table:: Slice chains (slice run 07)
+.. list-table:: Slice chains (clean build)
    :header-rows: 1
    :widths: 10 16 30 16 14 14
 
@@ -153,13 +154,18 @@ top segment comes last so that each slice input keeps the driver that the RTL
 gives it, and the netlist stays equivalent with ``scan_en`` low. Chains 0 to 7
 take the flip-flops left of the notch (T1 and the channels) in eight bands by
 height, lowest first, and chains 8 to 15 the egress flip-flops in the right
-arm, each band walked in strips 5 um wide.
+arm. Each band is first walked in strips 5 um wide. After the clock tree is
+built, each top segment keeps its flip-flops and its ends but is reordered
+leaf by leaf, from the clock leaf that is latest at SS to the earliest, so
+that a hop between leaves goes to an earlier clock (``flow/top/cts.tcl``).
+The flip-flops of one leaf keep their order from the strips.
 
-The reset synchronizer's first stage is the first flip-flop of the top segment
-of chain 0, and its second stage follows it directly. No chain therefore ends
-on the first stage, and the first stage feeds no other flip-flop.
+Both stages of the reset synchronizer are on the top segment of chain 0, and
+the second stage follows the first directly (the 10th and 11th of its 168
+flip-flops). No chain therefore ends on the first stage, and the first stage
+feeds no other flip-flop.
 
-.. list-table:: Top chains (top run 10)
+.. list-table:: Top chains (clean build)
    :header-rows: 1
    :widths: 7 11 22 30 11 11 8
 
@@ -329,58 +335,58 @@ netlists and parasitics instead of their Liberty views.
      - Setup to ``scan_out``
      - Hold
      - Hold to ``scan_out``
-   * - slice, run 07
+   * - slice, clean build
      - SS
      - +9.004 ns
-     - +9.019 ns
+     - +9.146 ns
      - +16.7 ps
      - +93.4 ps
-   * - slice, run 07
+   * - slice, clean build
      - FF
-     - +9.243 ns
      - +9.187 ns
+     - +9.253 ns
      - +1.1 ps
      - +42.1 ps
-   * - top, run 10
+   * - top, clean build
      - SS
      - +0.896 ns
-     - +4.578 ns
-     - +21.2 ps
-     - +121.7 ps
-   * - top, run 10
+     - +4.571 ns
+     - +31.6 ps
+     - +114.5 ps
+   * - top, clean build
      - FF
      - +0.941 ns
-     - +4.704 ns
-     - +6.4 ps
-     - +67.3 ps
-   * - flat, after run 10
+     - +4.711 ns
+     - +4.3 ps
+     - +61.4 ps
+   * - flat, clean build
      - SS
      - +0.896 ns
      -
-     - +21.2 ps
+     - +27.5 ps
      -
-   * - flat, after run 10
+   * - flat, clean build
      - FF
      - +0.941 ns
      -
-     - +1.4 ps
+     - +5.6 ps
      -
 
 The top's worst setup in shift mode lies on the ``rst_n`` input, which the
 constraints bound to 1 ns in both modes. Its worst path on the shift clock
-ends at ``scan_out[3]``. Hold does not depend on the period, and the hold
-figures of each level are the same as in the functional mode. The worst hold
-paths are the following:
+ends at ``scan_out[1]`` at SS. Hold does not depend on the period, and the
+hold figures of each level are the same as in the functional mode. The worst
+hold paths are the following:
 
 * slice at FF: ``up_data[59]`` into its input register, a functional path;
-* top at FF: from ``scan_out[6]`` of slice 3 into the first ``SI`` of the
-  egress segment of chain 14 (``u_egress/m_axis_tdata[191]``);
-* flat at FF: into the ``D`` pin of ``u_egress/m_axis_tdata[194]``, at the
-  egress behind slice 3.
+* top at FF: from ``dn_data[233]`` of slice 3 into the ``D`` pin of
+  ``u_egress/m_axis_tdata[233]``, a functional path;
+* flat at FF: into ``wdata_in[63]`` of the first stall buffer register file
+  (``stall_buffer/data_store[0].store``) inside a slice.
 
-In the functional mode the flat timing finds hold at -2.7 ps at FF on that
-hop, at the ``SI`` pin of ``u_egress/m_axis_tdata[191]``. The miss is listed
-in ``signoff/pending``.
+In the functional mode the flat timing meets every check as well, with hold
+at +5.6 ps at FF on the same register file inputs
+(``build/checks/flat_timing/func.log``).
 
 
 Shift simulation
@@ -398,7 +404,7 @@ to add up to the flip-flops in its netlist. The cell models have no delays
 except 10 ps on flip-flop outputs, and the simulation therefore checks
 connection and order, not timing.
 
-.. list-table:: Shift simulation on the final databases
+.. list-table:: Shift simulation on the final databases of the clean build
    :header-rows: 1
    :widths: 24 20 28 28
 
@@ -406,19 +412,19 @@ connection and order, not timing.
      - Chains
      - Flip-flops on chains
      - Result
-   * - slice, run 07
+   * - slice
      - 8 of 8 pass
      - 9,299 of 9,299
      - 256 of 256 bits right on each chain
-   * - top, run 10
+   * - top
      - 16 of 16 pass
      - 38,860 of 38,860
      - 256 of 256 bits right on each chain
 
 The logs are ``build/checks/scan_shift/slice.log`` and
 ``build/checks/scan_shift/top.log``. With the two count checks, the run gave
-26 of 26 passes (top run 10). The lengths in the chain tables above are the
-lengths that the simulation measured, and they agree with the databases.
+26 of 26 passes. The lengths in the chain tables above are the lengths that
+the simulation measured, and they agree with the databases.
 
 
 Fault coverage
