@@ -312,20 +312,19 @@ corner, 0.7 V.
      - ``data_store[1]`` register file
    * - top
      - ``VDD``
-     - 9.36 mV, 1.34%
+     - 9.34 mV, 1.33%
      - 1.67%
      - ``data_bank[1]`` queue register file (172.9, 213.8)
    * - top
      - ``VSS``
-     - 11.26 mV, 1.61%
-     - 2.01%
+     - 11.10 mV, 1.58%
+     - 1.98%
      - beside the metadata register file, at the notch's edge (246.1, 208.4)
 
 Both levels meet their shares. In the top's run each slice draws the 49.0 mW
-of its own sign-off run on the same GDS and reads 3.6 to 4.8 mV at its
-centre, and each queue register file draws 5.5 mW. The figures come from the
-whole runs ``build/signoff/qps_slice`` (slice run 07) and
-``build/signoff/qps_top`` (top run 10).
+of its own sign-off run on the same GDS, and each queue register file draws
+5.5 mW. The figures come from the whole sign-off runs of the clean build
+(commit ``e3fafcd``, ``runs/signoff_01_clean.rst``).
 
 .. figure:: grid_ir_slice_vdd.png
 

@@ -1,4 +1,4 @@
-.. written by scripts/peak_report.py from the sign-off reports of slice run 07 and top run 10 (commit 122453c)
+.. written by scripts/peak_report.py from the sign-off reports of the clean build (commit e3fafcd)
 
 .. list-table::
    :header-rows: 1
@@ -11,7 +11,7 @@
    * - throughput in the steady window before it
      - 1000 chunks per 1,000 cycles
    * - activity annotated, top
-     - 100 % (at least 95), of 36928 pins
+     - 100 % (at least 95), of 35294 pins
    * - activity annotated, slice
      - 100 % (at least 95), of 130086 pins
 
@@ -33,16 +33,16 @@
      - 22.82
    * - registers
      - 8.08
-     - 2.97
-     - 35.27
+     - 2.99
+     - 35.29
    * - logic
      - 8.30
-     - 5.21
-     - 38.43
+     - 4.98
+     - 38.20
    * - total
      - 48.96
-     - 38.72
-     - 234.57
+     - 38.51
+     - 234.37
 
 .. list-table::
    :header-rows: 1
@@ -53,10 +53,10 @@
      - qps_top with four slices
    * - their Liberty view (5.52 mW each)
      - 48.96 mW
-     - 234.57 mW
+     - 234.37 mW
    * - the specification's 3 mW each
      - 36.37 mW
-     - 171.53 mW
+     - 171.32 mW
 
 .. list-table::
    :header-rows: 1
@@ -70,13 +70,13 @@
      - limit 3%
    * - ``VDD``
      - 0.41% (2.84 mV)
-     - 1.34% (9.36 mV)
+     - 1.33% (9.34 mV)
      - 1.74%
      - 2.18%
      - met
    * - ``VSS``
      - 0.38% (2.69 mV)
-     - 1.61% (11.30 mV)
-     - 1.99%
-     - 2.49%
+     - 1.58% (11.10 mV)
+     - 1.97%
+     - 2.46%
      - met

@@ -194,6 +194,22 @@ diagnosis and the fix of each run.
      - not run
      - not run
      - 2,548 hold buffers, +0.3%
+   * - ``signoff_01_clean``, slice
+     - clean build, ``signoff run --record``
+     - +4.4 ps
+     - 0
+     - +1.1 ps
+     - 0
+     - 0
+     - cells 6,282.0 um2, 56.1%, SIGNOFF PASS
+   * - ``signoff_01_clean``, top
+     - clean build, ``signoff run --record``
+     - +39.5 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0
+     - cells 1,524.4 um2, 2,555 hold buffers, SIGNOFF PASS
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock
