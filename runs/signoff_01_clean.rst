@@ -141,7 +141,7 @@ Release runs
 else)::
 
    SIGNOFF PASS qps_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   @TOP_RELEASE@
+   SIGNOFF PASS qps_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Not run here: stuck-at fault coverage (no ATPG tool), and a second build at
 another thread count.

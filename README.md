@@ -6,50 +6,72 @@ the DMA engine on AXI4-Stream, filters, sorts and aggregates them in a chain of
 four identical hardened slices (`qps_slice`), and hands them to the result
 writer at one chunk per cycle, 256 Gb/s at 1.0 GHz. Flow control is a stall
 vector with one bit per stream. The design is built in ASAP7 as two levels,
-the slice and the top `qps_top`, with 25 two-port 128 x 64 register-file
-macros in all.
+the slice and the L-shaped top `qps_top`, which the chip places eight times,
+with 25 two-port 128 x 64 register-file macros in all.
 
-![routed slice](runs/pictures/qps_slice.png)
+![routed qps_top](runs/pictures/qps_top.png)
 
-The slice `qps_slice` is signed off: its whole `signoff` run on the routed
-slice of run 07 ends in SIGNOFF PASS (27 checks, `runs/slice_07_refit.rst`),
-and its figures are recorded in `runs/signoff.csv`. The top `qps_top`, built
-on the signed-off slice's views, is signed off too: its whole run ends in
-SIGNOFF PASS (29 checks, among them `levels`, which holds the top to the
-slice's passing run on the same GDS and RTL; `runs/top_10_second_pass.rst`).
-Both levels meet their IR shares with the slices drawing their own power.
-The open items, with their figures and causes, are in `signoff/pending`, and
-the runs are in `runs/README.rst`.
+## Release 1.0
 
-RTL freeze is declared at commit `a21be57`. From there on an RTL change needs
-a reason from a report, a review or a failing test, written in its commit
-(`doc/plan.rst`, RTL freeze).
+Release 1.0 is commit `e3fafcd`, whose clean `make signoff` gave the
+figures below: both levels built from a fresh clone with an empty `build/`
+and signed off (`runs/signoff_01_clean.rst`). Both whole `signoff` runs end
+in SIGNOFF PASS (slice 28 checks, top 29, among them `levels` and `goals`)
+and are recorded in `runs/signoff.csv`, and every own check passes. Once flat
+timing had passed, commit `1e22bc5` emptied `signoff/pending`, and
+`signoff run signoff/<level>.toml --release` on the same build ended in
+SIGNOFF PASS (29 checks) for the slice and SIGNOFF PASS (30 checks) for the top. The commits
+after `e3fafcd` change only `signoff/pending`, documents and run records.
+
+RTL freeze is declared at commit `a21be57` (`doc/plan.rst`, RTL freeze). No
+RTL has changed since.
 
 ## Targets and results
 
+Figures are those of the clean build (commit `e3fafcd`) unless a row names
+another run.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, functional | 1.0 GHz at SS (0.63 V, 100 C), 30 ps setup and 8 ps hold uncertainty, 5% OCV | slice: setup +4.4 ps, hold +1.1 ps over SS, TT and FF after extraction; top: setup +75.7 ps, hold +6.4 ps, port skew 29.4 ps | slice `signoff run` (run 07); top `signoff run` (run 10) |
-| Clock, shift | 100 MHz | slice: setup +9.0 ns, hold +1.1 ps | slice `signoff run` (run 07) |
-| Throughput | one chunk per cycle (`bench_chunks_per_kcycle` at least 1000) | 1000 chunks per 1000 cycles over a 2000-cycle window, all eight streams sorting | bench run `+test=workload` under `signoff` (both levels) |
-| Size | 24,000 cells per slice, 17,000 in the top, 25 macros | slice 29,493 cells at synthesis (27,695 without buffers and ties), top 5,911; 25 macros | `runs/sizing_01_sort_keys.rst`, `runs/top_02_synthesis.rst` |
-| Utilization | slices 54%; top channels at most 12 um | slice 56.1% routed (within the 4 points the project allows); channels 11.90 to 11.98 um | slice `signoff run` (run 07), `scripts/targets.tcl` |
-| Vt | SLVT at most 32% of cells | slice 19.6%, top 12.0%, 19.0% of all 148,744 cells | `scripts/targets.tcl` |
-| IR drop | at most 3% per rail at 1.25 times peak, shared 0.6% (slice) and 1.8% (top) on the peak workload | slice VDD 0.41%, VSS 0.38%; top VDD 1.34%, VSS 1.61% | slice `signoff run` (run 07); top `signoff run` (run 10); maps in `doc/grid.rst` |
+| Clock, functional | 1.0 GHz at SS, 30 ps setup and 8 ps hold uncertainty, 5% OCV | slice: setup +4.4 ps, hold +1.1 ps; top: setup +39.5 ps, hold +4.3 ps, port registers within 26.8 ps of their mean; flat across both levels: setup +7.1 ps, hold +5.6 ps | `signoff run` of each level; `scripts/flat_timing.tcl` |
+| Clock, shift | 100 MHz | slice: setup +9.0 ns, hold +1.1 ps; top: setup +0.90 ns, hold +4.3 ps; flat hold +5.6 ps | `signoff run` of each level; flat timing |
+| Throughput | one chunk per cycle (`bench_chunks_per_kcycle` at least 1000) | 1000 chunks per 1000 cycles over a 2000-cycle window, all eight streams sorting | bench `+test=workload` under `signoff` |
+| Size | 24,000 cells per slice and 17,000 in the top (estimates), 25 macros | slice 29,493 cells at synthesis, top 5,911, within the ceilings of 48,000 and 34,000; 25 macros | `signoff` size check; `doc/plan.rst` (Targets) |
+| Outline | slice at most 15,300 um2, top at most 118,700 um2 of bounding box | slice 122.742 x 120.690 um, 14,814 um2; top 415.830 x 277.220 um with a 166.332 x 124.749 um notch, 115,276 um2 | `signoff` goals check |
+| Utilization | slices 54%; top channels at most 12 um | slice 56.1% routed, inside the 54% +/- 4 that `scripts/targets.tcl` holds it to; channels at most 11.98 um | `scripts/targets.tcl` |
+| Vt | SLVT at most 32% of cells | slice 19.6%, top 12.8%, 19.1% of all 147,927 cells | `scripts/targets.tcl` |
+| IR drop | at most 3% per rail at 1.25 times peak, shared 0.6% (slice) and 1.8% (top) at peak | slice VDD 0.41%, VSS 0.38%; top VDD 1.33%, VSS 1.58%; summed at 1.25 x peak VDD 2.18%, VSS 2.46% | `signoff` ir check; `doc/grid.rst` (Peak workload) |
+| Power | (no limit) | 234.4 mW for `qps_top` on the peak workload, 48.96 mW a slice, register files at their Liberty figure | `signoff` power check; `doc/grid.rst` |
 | Stall | sender stopped within 4 cycles on every hop | assertions at every slice port and the `m_axis` check hold in all twelve bench runs | bench under `signoff` |
-| Lead cycle | stream decode, stall lookup and free-chunk test in the metadata cycle | by construction of the input stages; no separate measurement | RTL |
-| Verification | bench, 90% line and branch coverage, mutants | 12 of 12 runs pass, 100% lines and branches, 29 of 30 and 19 of 20 mutants (top), 29 of 30 and 20 of 20 (slice) | `make ci` |
+| Lead cycle | stream decode, stall lookup and empty-chunk test in the cycle that metadata leads data | checked on every transfer of all 12 bench runs in each slice (`make lead-cycle-bench`), each check fails on a one-cycle-late copy (`make lead-cycle-case`); worst setup into the result registers at SS: free test +597.9 ps, stream decode +731.2 ps, stall lookup +397.3 ps | `doc/plan.rst` (Lead cycle); `scripts/lead_cycle.tcl` |
+| Scan | full scan, 8 chains a slice, 16 top chains of at most 3,000 | 8 slice chains of 1,162 to 1,163, 16 top chains of 2,364 to 2,494; every one of the 38,860 flip-flops shifts | `scripts/scan_shift`; `doc/test.rst` |
+| Verification | bench, coverage, mutants | 12 of 12 runs pass, 100% lines and branches, 29 of 30 and 19 of 20 mutants (top), 29 of 30 and 20 of 20 (slice), gate-level 24 of 24 | `signoff` |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF PASS | `signoff run` of each level |
 
-Figures name the run that made them. The project's own checks ran on the
-sign-off outputs of both levels: the four-state reset check (11 of 11), the
-scan shift through all 8 slice and 16 top chains (26 of 26), the targets that
-`signoff` does not measure (17 of 17), and flat timing across the hierarchy
-(11 of 12: hold -2.7 ps at FF at one scan input of the top, listed in
-`signoff/pending`). The register file has a
-typical-only Liberty view, so its timing and power figures are estimates.
-The picture of the routed top is `runs/pictures/qps_top.png`, and the IR maps
-of both levels are in `doc/grid.rst`.
+The project's own checks on the clean build: four-state reset check 11 of 11,
+scan shift 26 of 26, targets 17 of 17, flat timing 12 of 12, lead cycle
+(bench 12 of 12, three bad cases, slack 4 of 4), the hand-off view check,
+and the timing model check (1,223 port slacks within 2.0 ps of the top's run
+at SS and FF). Each check's bad case under `tests/cases/` still fails it. The register file has a typical-only Liberty view and is
+counted at its Liberty power (5.5 mW, above the specification's 3 mW), so the
+timing and power figures that rest on it are estimates, and the views say so.
+
+## Open items
+
+None stands in `signoff/pending`. Known limits, each written down where it
+applies:
+
+- The slice's hold margin is +1.1 ps at FF in its own run (+5.6 ps flat).
+- A Liberty arc has one table, so the slow views keep the late
+  clock-to-output and the fast views the early one. Hold at SS at the top
+  and across the top's outputs is therefore judged by sign-off and flat
+  timing, not by the views alone (`runs/top_11_flat_hold.rst`,
+  `doc/integration.rst`).
+- Stuck-at fault coverage is not measured, because no ATPG tool is installed
+  (`doc/test.rst`).
+- The lead-cycle assertions name registers inside the slice, which `signoff`
+  does not let its bench reach, so they run in the project's own RTL runs
+  only, not on netlists.
 
 ## Layout of the repository
 
@@ -57,13 +79,13 @@ of both levels are in `doc/grid.rst`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/macro/` holds the model of the register-file macro |
 | `model/` | reference model (`qps_ref_pkg.sv`) and the protocol models in Murphi (`model/murphi/`) |
-| `tb/` | self-checking top-level testbench and its list of open items |
+| `tb/` | self-checking top-level testbench, its list of open items, and the lead-cycle checker for RTL runs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS synthesis settings and the flow's own Tcl stages, by level |
 | `signoff/` | sign-off configuration of each level, the locked limits and the open items |
 | `designs/` | design files of both levels for the sign-off tool |
 | `scripts/` | the project's own checks and small generators |
-| `doc/` | specification (`plan.rst`, `interface.rst`), grid specification, protocol models and the review table |
+| `doc/` | specification (`plan.rst`, `interface.rst`), grid specification and peak-workload results, scan results (`test.rst`), integration notes (`integration.rst`), protocol models and the review table |
 | `runs/` | run table and run records |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
 
@@ -71,7 +93,7 @@ of both levels are in `doc/grid.rst`.
 
 The flow needs the tools of the ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
-KLayout with its Python module (`$PYTHON_EXE`), `jq`, and the sign-off
+KLayout with its Python module (`$PYTHON_EXE`), `jq`, `patch`, and the sign-off
 command `signoff`, which is the project's sign-off: only its verdict
 SIGNOFF PASS signs a level off. `make model` also needs Debian's `rumur`.
 
@@ -82,7 +104,9 @@ SIGNOFF PASS signs a level off. `make model` also needs Debian's `rumur`.
 | `.ci/run` (runs `make ci`) | the test command: lock, design, bench, coverage and mutants on both levels, the slice flow through placement with its floorplan checks, and the early sign-off runs of both levels |
 | `make slice-place`, `make top-place` | a level from synthesis through placement |
 | `make slice-gds`, `make top-gds` | a level through routing to GDS |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, both `signoff` runs with `--record`, the project's own checks, the peak-workload tables, the IR maps, the hand-off views and their checks, and the layout pictures |
+| `make views` | the hand-off views of both levels from their final products, into `build/<level>/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode (`make views-check`, `make model-check` read and check them) |
+| `make lead-cycle-bench`, `make lead-cycle-case` | the lead-cycle assertions on the RTL, and their bad cases |
 | `make model` | the Murphi protocol models (outside CI) |
 
 Every stage writes its database under `build/`, and a stage is redone when
