@@ -67,6 +67,10 @@ applies:
   and across the top's outputs is therefore judged by sign-off and flat
   timing, not by the views alone (`runs/top_11_flat_hold.rst`,
   `doc/integration.rst`).
+- The top's Liberty gives its `clk` pin a rising min and max clock tree
+  path of 175.4 and 189.9 ps at SS, although the registers' mean arrival is
+  460.9 ps. This was not explained, so chip integration should take the
+  latency from `doc/integration.rst` (Clock), not from that attribute.
 - Stuck-at fault coverage is not measured, because no ATPG tool is installed
   (`doc/test.rst`).
 - The lead-cycle assertions name registers inside the slice, which `signoff`
