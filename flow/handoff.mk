@@ -94,7 +94,10 @@ views-check-cases: views
 	done < tests/cases/damaged_view/expected.txt
 
 # The top's model in a wrapper with the port budgets, against the top's own
-# run, at the slow and the fast corner.
+# run, at the slow and the fast corner. Its clock tree paths against the
+# latency of the flat timing run, and the small case of write_timing_model's
+# own figures, which must fail.
+CLOCK_TOLERANCE := 10
 model-check: views
 	mkdir -p $(CHECKS)/model
 	status=0; \
@@ -109,6 +112,15 @@ model-check: views
 		grep -E '^(port|worst|PASS|FAIL|Error)' $(CHECKS)/model/model_$$corner.log; \
 		grep -q '^PASS' $(CHECKS)/model/model_$$corner.log || status=1; \
 	done; \
+	$(PYTHON_EXE) scripts/check_clock_latency.py $(CLOCK_TOLERANCE) $(CHECKS)/flat_timing/clock_latency.tsv \
+		ss=$(TOP_HANDOFF)/qps_top_ss.lib ff=$(TOP_HANDOFF)/qps_top_ff.lib > $(CHECKS)/model/clock.log 2>&1 || status=1; \
+	cat $(CHECKS)/model/clock.log; \
+	mkdir -p $(CHECKS)/cases/clock_tree_path; \
+	CASE_OUT=$(CHECKS)/cases/clock_tree_path sta -no_init -exit tests/cases/clock_tree_path/run.tcl \
+		> $(CHECKS)/cases/clock_tree_path/run.log 2>&1 || status=1; \
+	! $(PYTHON_EXE) scripts/check_clock_latency.py $(CLOCK_TOLERANCE) $(CHECKS)/cases/clock_tree_path/measured.tsv \
+		ss=$(CHECKS)/cases/clock_tree_path/top.lib > $(CHECKS)/cases/clock_tree_path/check.log 2>&1 || status=1; \
+	grep '^FAIL clock ss max_clock_tree_path rise' $(CHECKS)/cases/clock_tree_path/check.log || status=1; \
 	exit $$status
 
 endif

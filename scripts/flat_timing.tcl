@@ -2,8 +2,10 @@
 # FLAT_SLICE and FLAT_TOP name the levels' signoff folders when they are not
 # build/signoff/qps_slice and build/signoff/qps_top, FLAT_OUT the folder for
 # the logs. FLAT_MODES narrows the modes, FLAT_SDC replaces the mode's SDC and
-# FLAT_TIMEOUT bounds each session (seconds).
-set modes {func shift}
+# FLAT_TIMEOUT bounds each session (seconds). The mode "latency" reads the
+# functional SDC without port drivers and derates and writes the clock latency
+# of every corner to clock_latency.tsv.
+set modes {func shift latency}
 set out build/checks/flat_timing
 set limit 3600
 foreach {name variable} {FLAT_MODES modes FLAT_OUT out FLAT_TIMEOUT limit} {
@@ -52,6 +54,15 @@ foreach {name variable} {FLAT_SLICE slice_out FLAT_TOP top_out FLAT_SDC sdc} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
   }
+}
+if {$mode eq "latency"} {
+  set channel [open constraints/qps_top_func.sdc]
+  set lines [split [read $channel] \n]
+  close $channel
+  set sdc $out/qps_top_latency.sdc
+  set channel [open $sdc w]
+  puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_timing_derate)}] \n]
+  close $channel
 }
 
 set passed 0
@@ -177,6 +188,43 @@ foreach name [lrange $loaded 0 9] {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# clock latency from the clk pin to every register clock pin, rise and fall
+if {$mode eq "latency"} {
+  set table [open $out/clock_latency.tsv w]
+  puts $table [join {corner edge min max min_pin max_pin} \t]
+  foreach corner $corners {
+    sta::redirect_string_begin
+    report_clock_latency -clocks clk -scenes $corner -digits 3
+    set report [sta::redirect_string_end]
+    puts $report
+    set found 0
+    set lines [split $report \n]
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+      set line [string trim [lindex $lines $i]]
+      if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+        set edges "$from $to"
+        set pins {}
+      } elseif {[regexp {network latency (\S+)$} $line -> pin]} {
+        lappend pins $pin
+      } elseif {[regexp {^(-?[0-9.]+)\s+(-?[0-9.]+)\s+source latency$} $line -> source_min source_max]} {
+      } elseif {[regexp {^(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> latency_min latency_max]} {
+        if {$from eq $to} {
+          puts $table [join [list $corner $from [format %.3f [expr {$latency_min - $source_min}]] \
+            [format %.3f [expr {$latency_max - $source_max}]] {*}$pins] \t]
+          result 1 [format "latency %s %s: %.1f to %.1f ps (%s, %s)" $corner $from \
+            [expr {$latency_min - $source_min}] [expr {$latency_max - $source_max}] {*}$pins]
+          incr found
+        }
+      }
+    }
+    if {$found != 2} {
+      result 0 "latency $corner: $found of 2 edges in the clock latency report"
+    }
+  }
+  close $table
+  finish
+}
 
 # slack
 foreach corner $corners {

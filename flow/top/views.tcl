@@ -37,6 +37,32 @@ regexp -line {^\s*set_timing_derate -late ([0-9.]+) -cell_delay\s*$} [join $line
 set comment "Estimate: the register file has a typical view only. Setup and hold include the [format %.0f [expr {($late_derate - 1) * 100}]]% on-chip variation, clock-to-output takes the user's derate."
 write_block_model qps_top_$corner qps_top $lib_file $corner ff $derates $comment
 
+# clock latency, rise and fall, least and greatest
+# write_timing_model chooses the sinks of least and greatest latency counting
+# each slice's own insertion from its view, but writes only the part up to the
+# chosen pin, so a slice pin and a top flip-flop gave figures 300 ps apart.
+# The clock tree paths are replaced by the whole latency to the register, read
+# here without derates or port driver, as the model itself is measured.
+sta::redirect_string_begin
+report_clock_latency -clock clk -include_internal_latency -digits 3
+set latency_report [sta::redirect_string_end]
+puts $latency_report
+set clock_latency [dict create]
+foreach line [split $latency_report \n] {
+  if {[regexp {^(rise|fall) -> (rise|fall)$} [string trim $line] -> from to]} {
+    set edges "$from $to"
+  } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+source latency} $line -> source_min source_max]} {
+  } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> latency_min latency_max]} {
+    dict set clock_latency $edges min [expr {$latency_min - $source_min}]
+    dict set clock_latency $edges max [expr {$latency_max - $source_max}]
+  }
+}
+foreach edges {{rise rise} {fall fall}} {
+  if {![dict exists $clock_latency $edges]} {
+    error "views: no clock latency [join $edges { -> }] in the report"
+  }
+}
+
 # The arcs are moved to the signed-off timing, with the functional drivers and
 # derates put back, because write_timing_model drops the derates and times the
 # pins at zero slew. Every figure counts from the pin, after its driver. The
@@ -163,16 +189,41 @@ close $channel
 puts [format "views: %s clock pin at %.2f / %.2f ps, %d clock-to-output tables and %d checks moved to the signed-off timing" \
   $corner $clock_early $clock_late $moved $replaced]
 
-# the clock pin must carry the insertion delay
+# clock tree paths at the measured latency
 set channel [open $lib_file]
-set text [read $channel]
+set text [split [read $channel] \n]
 close $channel
-foreach type {min_clock_tree_path max_clock_tree_path} {
-  if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-    error "views: no $type on the clock pin of $lib_file"
+set written {}
+set type ""
+set sense ""
+set replaced 0
+foreach line $text {
+  if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+    set type ""
+    set sense positive_unate
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+  } elseif {[regexp {^\s*timing_sense\s*:\s*(\w+)\s*;} $line -> sense]} {
+  } elseif {[regexp {^\s*cell_(rise|fall)\(scalar\)} $line -> edge]} {
+  } elseif {$type in {min_clock_tree_path max_clock_tree_path}
+            && [regexp {^(\s*)values\("[^"]*"\);\s*$} $line -> indent]} {
+    set from [expr {$sense eq "negative_unate" ? ($edge eq "rise" ? "fall" : "rise") : $edge}]
+    set side [string range $type 0 2]
+    if {![dict exists $clock_latency "$from $edge" $side]} {
+      error "views: no $side clock latency $from -> $edge for $type"
+    }
+    set value [dict get $clock_latency "$from $edge" $side]
+    puts [format "views: %s %s %s from %s, %s" $corner $type $edge [string trim [lindex [regexp -inline {"([^"]*)"} $line] 1]] [format %.3f $value]]
+    set line [format {%svalues("%.3f");} $indent $value]
+    incr replaced
   }
-  puts [format "views: %s %s rise %.1f ps" $corner $type $value]
+  lappend written $line
 }
+if {$replaced < 4} {
+  error "views: $replaced clock tree path values in $lib_file"
+}
+set channel [open $lib_file w]
+puts -nonewline $channel [join $written \n]
+close $channel
 
 if {$corner ne "ss"} {
   exit
