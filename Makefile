@@ -13,6 +13,7 @@ include flow/top/top.mk
 include scripts/checks.mk
 include scripts/lead_cycle.mk
 include flow/handoff.mk
+include flow/atpg.mk
 
 bench:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || exit 1; done
@@ -46,17 +47,18 @@ ci-flow: slice-place slice-check slice-check-cases
 # every level from a clean checkout to GDS, then sign-off and the own checks;
 # the top is made in a second pass so that it reads the routed slice's views,
 # while the slice's sign-off runs beside it
+SIGNOFF_TIMES = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(BUILD)/signoff/times.txt
 signoff:
 	$(MAKE) slice-gds slice-views
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/qps_slice.toml --out $(BUILD)/signoff/qps_slice -j 8 --record \
+	$(call SIGNOFF_TIMES,signoff_qps_slice) signoff run signoff/qps_slice.toml --out $(BUILD)/signoff/qps_slice -j 8 --record \
 		> $(BUILD)/signoff/qps_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) top-gds || status=1; \
 	wait $$slice || status=1; \
 	cat $(BUILD)/signoff/qps_slice.log; \
 	[ $$status -eq 0 ] || exit 1; \
-	signoff run signoff/qps_top.toml --out $(BUILD)/signoff/qps_top -j 8 --record || status=1; \
-	$(MAKE) -k xprop scan-shift flat-timing targets checks-cases lead-cycle-slack ir-maps peak-report \
-		views views-check views-check-cases model-check pictures || status=1; \
+	$(call SIGNOFF_TIMES,signoff_qps_top) signoff run signoff/qps_top.toml --out $(BUILD)/signoff/qps_top -j 8 --record || status=1; \
+	$(call SIGNOFF_TIMES,own_checks) $(MAKE) -k xprop scan-shift flat-timing targets checks-cases lead-cycle-slack ir-maps \
+		peak-report views views-check views-check-cases model-check atpg pictures || status=1; \
 	exit $$status
