@@ -2,7 +2,7 @@
 CHECKS := $(BUILD)/checks
 checks_latest = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[3-6]_*.odb)))
 
-.PHONY: xprop scan-shift flat-timing targets checks-cases ir-maps peak-report pictures
+.PHONY: xprop scan-shift flat-timing targets checks-cases ir-maps peak-report pictures route-markers stage-times
 
 # four-state simulation from unknown inputs through reset, RTL and final netlists
 xprop:
@@ -58,6 +58,18 @@ peak-report:
 # routed layouts of both levels for the README and the run records
 pictures:
 	mkdir -p runs/pictures
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/qps_top/6_final.def runs/pictures/qps_top.png 600 \
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/qps_top/6_final.def runs/pictures/qps_top.png 720 \
 		$(BUILD)/qps_slice/views/qps_slice.lef
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/qps_slice/6_final.def runs/pictures/qps_slice.png 600
+
+# violations of the slice's first detailed routing iteration, by type, layer,
+# kind, unit and place, on the flow's own thread count
+route-markers:
+	mkdir -p $(CHECKS)/route_markers
+	ROUTE_ODB=$(BUILD)/qps_slice/5_1_grt.odb ROUTE_OUT=$(CHECKS)/route_markers ROUTE_THREADS=8 ROUTE_LAST=0 \
+		openroad -no_init -exit scripts/route_markers.tcl > $(CHECKS)/route_markers/route.log 2>&1
+	python3 scripts/route_markers.py $(CHECKS)/route_markers/drc.rpt | tee $(CHECKS)/route_markers/markers.txt
+
+# wall time and threads of every stage, from the make log named by MAKE_LOG
+stage-times:
+	python3 scripts/stage_times.py $(MAKE_LOG) $(BUILD)/qps_slice $(BUILD)/qps_top $(BUILD)/signoff
