@@ -220,6 +220,22 @@ register of slice 3 that ``wr_stall`` enters, the arrivals span 436.4 to 493.2
 ps at SS and 264.9 to 309.2 ps at FF (``scripts/targets.tcl``). The clock pin
 slew is 19.0 ps at TT.
 
+The Liberty views of the top give ``clk`` a min_clock_tree_path and a
+max_clock_tree_path at each corner, for the rising and the falling edge. The
+min is the earliest arrival of the edge at any register clock pin of the
+block, and the max the latest, over the top flip-flops, the queue register
+files and the flip-flops inside the slices, which are reached through the
+clock tree paths of the slice view. Both count from the ``clk`` pin with no
+driver and no slew, without on-chip variation, as every arc of the view does.
+``make model-check`` compares them with the latencies of the flat timing run
+at SS and FF, which times the flip-flops of the slices in place, and fails on
+a difference of more than 10 ps. That tolerance is a third of the 30 ps that
+sign-off allows between a port register and the mean, and it covers the
+insertion of the slice view, which is measured with an ideal edge at the
+slice pin. The views of release 1.0 gave only the part
+of the latency up to a slice pin (175.4 and 189.9 ps at SS), which
+``runs/top_13_clock_latency.rst`` explains.
+
 The port budgets below count from the mean arrival at the registers of the
 block. The clock tree of the chip must therefore balance ``clk`` as a sink
 with the insertion above, so that the registers of the DMA engine and the

@@ -1,0 +1,76 @@
+Top 13: the clock tree paths of the top's Liberty views
+=======================================================
+
+The views of release 1.0 gave the ``clk`` pin of ``qps_top`` a rising
+min_clock_tree_path and max_clock_tree_path of 175.4 and 189.9 ps at SS and
+115.8 and 301.4 ps at FF, while the top flip-flops are clocked at a mean of
+460.9 ps at SS and 282.3 ps at FF (``doc/integration.rst``, Clock). Run 10's
+build gave 177.0 and 461.7 ps at SS.
+
+Cause
+-----
+
+``write_timing_model`` takes both figures from the clock latency search that
+``report_clock_latency`` also uses (OpenSTA, ``MakeTimingModel.cc`` and
+``ClkLatency.cc``). That search visits every register clock pin, the clock
+pins of the slice instances among them, and picks the pin of least and of
+greatest latency. The latency it compares counts a macro's own clock tree
+path from its Liberty view, but the model is given only the network part up
+to the chosen pin. Where a slice pin is chosen, the slice's insertion is
+therefore left out. Where a top flip-flop is chosen, the figure is whole. The
+chosen pins of the release 1.0 build were not printed. Judged by the figures,
+the max at SS (189.9 ps) and both mins were slice pins, and the max at FF
+(301.4 ps) and run 10's max at SS (461.7 ps) were top flip-flops, which would
+put the FF max above the SS max and move the figure by 270 ps between two
+builds. The case below shows the mechanism.
+
+``tests/cases/clock_tree_path/run.tcl`` builds it in two sessions at SS: a
+block with three clock buffers ahead of one flip-flop, and a top that clocks
+one flip-flop and the block, each through one buffer::
+
+   block min_clock_tree_path rise 62.8
+   block max_clock_tree_path rise 64.9
+
+   rise -> rise
+       min     max
+     0.000   0.000 source latency
+    18.417         network latency flop/CLK
+            19.091 network latency sub/clk
+     0.000  64.933 internal clock latency
+   ---------------
+    18.417  84.024 latency
+
+   top min_clock_tree_path rise 18.4
+   top max_clock_tree_path rise 19.1
+
+The latency to the block's flip-flop is 84.0 ps, and the model says 19.1 ps.
+
+Fix
+---
+
+``flow/top/views.tcl`` now replaces each clock tree path of each corner's view
+by the whole latency of ``report_clock_latency -include_internal_latency``,
+rise and fall, read in the same session with the same constraints as the
+model (no derates, no port driver). The flat timing run gains a session,
+``latency``, that reads both netlists and their sign-off parasitics with the
+functional constraints less derates and port drivers, and writes the least and
+greatest clock latency of every register at SS and FF to
+``build/checks/flat_timing/clock_latency.tsv``. ``make model-check`` compares
+the views with it, within 10 ps (``scripts/check_clock_latency.py``), and
+requires the small case above to fail. It does, on the max::
+
+   ok   clock ss min_clock_tree_path rise: view 18.4 ps, measured 18.4 ps, difference -0.0 ps
+   ok   clock ss min_clock_tree_path fall: view 22.4 ps, measured 22.4 ps, difference +0.0 ps
+   FAIL clock ss max_clock_tree_path rise: view 19.1 ps, measured 84.0 ps, difference -64.9 ps
+   FAIL clock ss max_clock_tree_path fall: view 23.0 ps, measured 98.9 ps, difference -75.9 ps
+
+The rewrite itself was run on the case's model with its report and passes
+the same comparison at 0.0 ps.
+
+Not yet measured
+----------------
+
+No top database was built while this change was made, so the new views of
+the top, their comparison with the flat latency and the tolerance have not run
+on the design. The slice views are unchanged. A slice's flip-flops are its
+only sinks, so its ``write_timing_model`` figures are whole.
