@@ -430,25 +430,335 @@ the simulation measured, and they agree with the databases.
 Fault coverage
 --------------
 
-Stuck-at fault coverage is not measured. No ATPG tool or fault simulator is
-installed on the build machines, and the checks of the project stop at the
-shift simulation above, which proves that the chains shift but says nothing
-about what the capture cycle detects.
+Stuck-at patterns are generated from the final netlist of each level by
+``scan_atpg``, the project's test generator in ``scripts/atpg``. It builds the
+capture-cycle model of the netlist, grades patterns by three-valued fault
+simulation, and hands every fault that random patterns miss to the SAT-based
+test generation of quaigh 0.0.5 (crates.io), whose network and solver
+interface it uses as a library. ``make atpg`` builds the engine from its
+locked sources into ``build/tools/atpg`` with the machine's cargo, when it is
+missing, and then runs both levels. The results are written to
+``build/checks/atpg/<level>``, with ``summary.txt`` in ``key value`` lines,
+the class of every fault in ``faults.txt``, and the patterns and expected
+responses beside them.
 
-Measuring it needs an ATPG tool that reads the final netlists of both levels
-(or the top with its slices flattened in), with a test model of the ASAP7
-cells that includes ``SDFH`` as a scan cell and ``ICGx1`` as a clock gate. It
-also needs the test protocol, which is the following:
+The latest quaigh release (0.0.6) cannot be built on the build machines,
+because the build script of its Kissat binding fetches the solver's source
+from outside the package registries. Release 0.0.5 links Kissat through
+``cat_solver``, which ships the source. Its own ``quaigh atpg`` command was
+not used for the figures. It places faults on its internal gate graph rather
+than on cell pins, and it has no unknown value, so the register file outputs
+cannot be modelled. The Python DFT toolchain ``fault-dft`` 0.9.4 (PyPI) was
+also run on a six-gate netlist. It grades random vectors by simulating the
+netlist in Icarus, which does not scale to 30,000 cells, and its
+deterministic generators (Atalanta, PODEM) are licensed for non-commercial
+use only.
 
-* 16 chains from ``scan_in`` to ``scan_out``, with the lengths above;
-* ``scan_en`` high to shift and low to capture, with shift and capture on
-  ``clk``;
-* ``rst_n`` and the stream inputs as primary inputs, and the stream outputs
-  and ``dma_stall`` as primary outputs;
-* the 25 register files as black boxes, because they have no test model.
+Test model
+~~~~~~~~~~
 
-Its results would be the stuck-at fault count, the detected, untestable and
-undetected faults, the fault and test coverage and the pattern count. A fault
-simulation of those patterns on the same netlist would confirm the coverage.
-Test time follows from the pattern count, at 2,494 shift cycles (24.9 us at
-100 MHz) for each load.
+The function of every cell comes from the kit's Liberty (``function``,
+``ff``, ``clock_gating_integrated_cell``), read from the RVT files at TT
+since the other Vt flavors have the same logic. The model is that of one
+capture cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Element
+     - Model
+   * - ``SDFH`` flip-flop
+     - Its state (``IQN``) is a pseudo-input loaded through the chain. The
+       value of ``next_state`` with ``SE`` from ``scan_en`` is a
+       pseudo-output unloaded through the chain.
+   * - ``ICGx1`` clock gate
+     - Enables its flip-flops with ``ENA`` or ``SE``. A flip-flop whose gate
+       is closed keeps its loaded state.
+   * - ``scan_en``
+     - Low in the capture cycle, high for shift.
+   * - ``rst_n``, stream inputs, ``module_id`` (slice)
+     - Primary inputs, held for the capture cycle.
+   * - Stream outputs, ``up_stall`` or ``dma_stall``
+     - Primary outputs, measured before the capture edge.
+   * - Register files and, at the top, the slices
+     - Black boxes. Their outputs are unknown (X) and their inputs are not
+       observed.
+   * - Clock tree and scan path
+     - Not in the capture model. Their faults are detected by the chain test,
+       except on the register files' clock buffers, which are blocked.
+
+Every pin of every logic cell and every port carries a stuck-at-0 and a
+stuck-at-1 fault, without collapsing. The faults are classed as follows:
+detected by a pattern (DT); detected by the chain test (DI), which covers the
+clock pins and the clock tree, the ``SI`` and ``QN`` pins and the buffers on
+the scan path, and stuck-at-0 on the ``scan_en`` network; unused (UU), tied
+(TI), blocked (BL), with no path to an observed point, and redundant (RE),
+where the solver proves that no pattern exists even with the black box
+outputs free; ATPG-untestable (AU), where the pattern that the solver found
+relies on register file outputs, which are unknown; and undetected (UD). The untestable classes UU, TI, BL
+and RE are left out of the test coverage. AU counts against it.
+
+Protocol
+~~~~~~~~
+
+Each pattern is shifted in on ``clk`` with ``scan_en`` high, the primary
+inputs are applied and ``scan_en`` is lowered, the primary outputs are
+measured, one capture edge is given, and the result is shifted out while the
+next pattern is shifted in. The test time is the pattern count times the
+longest chain plus one capture cycle, at 100 MHz.
+
+Results
+~~~~~~~
+
+The slice was run on the netlist of its globally routed database
+(``5_1_grt.odb``, after clock tree synthesis and repair) and on that of its
+stitched database (``3_2_stitched.odb``), both from a fresh build of commit
+``8283f30`` while its detailed routing ran. The first run is
+``make -f flow/atpg.mk atpg-slice`` with that netlist in place of
+``6_final.v``, the second the same scripts by hand on the stitched netlist.
+
+.. list-table:: Stuck-at results, ``qps_slice``
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``5_1_grt`` (make atpg-slice)
+     - ``3_2_stitched``
+   * - Faults (cell pins and ports, uncollapsed)
+     - 259,302
+     - 232,932
+   * - Detected by patterns (DT)
+     - 174,686
+     - 161,763
+   * - Detected by the chain test (DI)
+     - 77,942
+     - 66,008
+   * - Unused (UU)
+     - 0
+     - 0
+   * - Tied (TI)
+     - 6
+     - 6
+   * - Blocked (BL)
+     - 1,766
+     - 430
+   * - Redundant (RE)
+     - 1,229
+     - 1,205
+   * - ATPG-untestable (AU)
+     - 3,673
+     - 3,520
+   * - Undetected (UD)
+     - 0
+     - 0
+   * - Fault coverage
+     - 97.43 %
+     - 97.78 %
+   * - Test coverage
+     - 98.57 %
+     - 98.48 %
+   * - Test coverage without DI
+     - 97.94 %
+     - 97.87 %
+   * - Patterns
+     - 6,454
+     - 6,477
+   * - Test time at 100 MHz (1,164 cycles a pattern)
+     - 75.1 ms
+     - 75.4 ms
+   * - Engine run time, 4 threads
+     - 355 s
+     - 381 s
+
+The clock tree, the ``scan_en`` buffers and the repair buffers account for
+the larger fault count of the routed netlist. Every fault that the solver
+was given was either detected, proven redundant or found to need a register
+file output, so no fault is left undetected for lack of time. The pattern
+count is high for the design because each deterministic pattern fixes every
+input in the support of its target fault, which leaves little room to merge
+targets into one pattern.
+
+Faults not detected in the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test coverage is above 95 %. The faults that remain are the following
+(``5_1_grt`` run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Class
+     - Faults
+     - Cause
+     - Change that would recover them
+   * - AU
+     - 3,673
+     - Observable only through the read data of the five stall buffer
+       register files, which is unknown in the capture cycle (3,660 in
+       ``stall_buffer``, 13 in repair buffers on those nets)
+     - A test-mode bypass that sends each register file's write data to its
+       read data, or a scan register on the read data
+   * - BL
+     - 1,766
+     - Drive only register file inputs: write data, addresses, enables and
+       the register files' clock buffers
+     - Observation flip-flops on the register file inputs, which the same
+       bypass provides
+   * - RE
+     - 1,229
+     - Redundant logic, mostly in the sort network (915 in ``sorter``, 129
+       in ``stall_buffer``, 86 in ``filter``, 83 in ``aggregator``)
+     - None. No pattern detects them
+   * - TI
+     - 6
+     - Tie cells on register file inputs: the write masks, tied high, and
+       unused write data bits of the metadata store, tied low
+     - None
+
+Pattern simulation
+~~~~~~~~~~~~~~~~~~
+
+``scripts/atpg/pattern_sim`` applies the first four patterns to the netlist
+in Icarus with the kit's cell models and the register file model, through the
+real chains. The chain order and each stage's inversion come from the
+netlist, and the scan-out bits and primary outputs that the engine expects
+known are compared. A run meant to fail stops at its first mismatch. In the bad case (``tests/cases/atpg_flipped_response``)
+the 1,001st compared scan-out bit is inverted, and ``make atpg`` requires the
+same simulation to fail at exactly that bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Netlist
+     - Run
+     - Result
+   * - ``5_1_grt``
+     - make atpg-slice
+     - 4 patterns: 151,053 scan-out bits and 1,188 output bits as expected
+   * - ``5_1_grt``, one bit inverted
+     - make atpg-slice
+     - stops at its first mismatch, at cycle 1,309 on chain 5 (pattern 0,
+       unload cycle 146), which is the inverted bit
+   * - ``3_2_stitched``
+     - by hand
+     - 4 patterns: 155,118 scan-out bits and 1,188 output bits as expected
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+The figures are for stuck-at faults in one capture cycle. Transition faults
+and the register files' own cells are not tested, and the DI class rests on
+the chain test rather than a simulation of it. No run used the final netlist
+of either level, because neither was written yet. The slice figures come
+from the netlist before detailed routing. The final netlist is expected to
+differ from it only by repair buffers, which has not been checked. The top has not been run. Its chain
+tracing through the slices was tried only on a two-slice netlist written for
+the purpose, and ``atpg-top-sim`` has not been run.
+
+
+Mutation check
+--------------
+
+The mutants check of ``signoff`` draws 30 mutants over all modules of a level
+and 20 more in its control logic, and a mutant counts as caught when one of the
+twelve bench runs fails or hangs on it. The slice is tested through the top
+bench, as ``dut.u_slice0`` to ``dut.u_slice3``. The limits of both levels ask
+for 85% of the first draw and 70% of the second. The figures below come from
+the draw of seed 1, the default, with every run of the unmutated design
+passing.
+
+.. list-table:: Mutants caught, seed 1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``qps_top``
+     - 29 of 30
+     - 19 of 20
+   * - ``qps_slice``
+     - 29 of 30
+     - 20 of 20
+
+The three survivors are those of the release 1.0 check. None of them can be
+caught by a bench that observes only the ports and keeps to *Jongsong-QPS
+interface*, so the bench is unchanged and the three stay listed.
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 12 26 34 28
+
+   * - Level
+     - Place
+     - Mutation
+     - Result
+   * - ``qps_slice``
+     - ``rtl/qps_clock_gate.sv``, line 8
+     - ``clk`` inverted at pin ``CLK`` of
+       ``filter.stream[2].field[3].low_gate.icg``
+     - equivalent while ``scan_en`` is low
+   * - ``qps_top``
+     - ``rtl/qps_setup_decoder.sv``, line 26
+     - ``!meta_in[15]`` stuck at 0 in ``u_slice1.decoder.free``
+     - equivalent at the top
+   * - ``qps_top``
+     - ``rtl/qps_dispatcher.sv``, line 27
+     - bit 5 of the reset value of ``u_dispatcher.writer_stall`` inverted
+     - seen only in the order across streams
+
+Clock gate of FILTER_LOW[3], stream 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With its clock inverted, the gate's latch is open while ``clk`` is high and
+the gated clock rises at the falling edge. The register is therefore written
+half a cycle early, in the same cycle and with the same value, because its
+enable and its data (the data of the setup chunk, or zero in reset) come from
+flip-flops on the rising edge. The only reader in that half cycle is the pass
+result of the chunk in the filter compare stage. That chunk is the setup chunk
+itself, or in reset a chunk whose check flag the reset clears, and the filter
+checks neither. The difference would reach the ports only with ``scan_en``
+high, when the gate opens in every cycle, and ``scan_en`` is low in functional
+mode.
+
+Free test of slice 1
+~~~~~~~~~~~~~~~~~~~~
+
+The mutant makes slice 1 take every valid chunk as not free, so it differs
+only when a chunk with valid high and free metadata reaches slice 1. No input
+sequence at the top produces one. The ingress discards free chunks from the
+DMA engine and every chunk it passes is a data or setup chunk or has end or
+flush set. The free turns of the dispatcher have valid low. In slice 0 the
+filter clears valid on a failing chunk with last low and keeps last on the
+others, the aggregator turns the setup chunks it takes into valid low and
+writes footers with end and last high, and the stall store only copies
+metadata.
+
+Reset value of the dispatcher's writer stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset value stands for the ``wr_stall`` sample that the top loses at edge
+2 after ``rst_n`` rises, while it is still in reset. With bit 5 inverted, and
+``wr_stall[5]`` low through edge 10, the first free turn of stream 5 moves from
+the choice made between edges 10 and 11 to the one between edges 11 and 12.
+In those cycles slice 0 still holds every stream after its own reset, so no
+chunk is read and only the round-robin pointer differs.
+
+A run sees the mutant when ``wr_stall`` is high on every stream except 5
+through the end of reset, ``wr_stall[6]`` falls no later than two cycles
+after ``rst_n`` rises, and streams 5 and 6 both have chunks queued when slice 0
+releases them. The mutant then sends stream 6 ahead of stream 5, and
+``dma_stall`` rises on stream 5 instead of stream 6. The chunks of each stream
+and their order are unchanged. Catching it would need a check of the order
+across streams, which *Jongsong-QPS interface*, section Order and conflicts,
+leaves free and a testbench must not check.
+
+Working this out showed a gap in the drain rule of *Jongsong-QPS interface*,
+section Dispatcher, which does not say whether ``wr_stall`` samples taken in
+reset count. Read literally, with ``wr_stall`` low throughout, it grants the
+first drain turn in the cycle after edge 9 after ``rst_n`` rises, and the RTL
+grants it in the cycle after edge 10. No chunk is waiting in either cycle, so
+no output differs, but the rule does not decide it.
