@@ -21,7 +21,34 @@ and are recorded in `runs/signoff.csv`, and every own check passes. Once flat
 timing had passed, commit `1e22bc5` emptied `signoff/pending`, and
 `signoff run signoff/<level>.toml --release` on the same build ended in
 SIGNOFF PASS (29 checks) for the slice and SIGNOFF PASS (30 checks) for the top. The commits
-after `e3fafcd` change only `signoff/pending`, documents and run records.
+after `e3fafcd` up to `8283f30` change only `signoff/pending`, documents and
+run records.
+
+## Towards release 1.0.1
+
+The commits after `8283f30` change no RTL, constraint or flow stage of
+either level. They add the following, and release 1.0.1 is not yet built:
+
+- The top's Liberty views give `clk` a min and max clock tree path equal to
+  the whole latency to the registers, the slices' own insertion included.
+  `write_timing_model` wrote only the part up to a slice pin
+  (`runs/top_13_clock_latency.rst`). The definition is in
+  `doc/integration.rst` (Clock), and `make model-check` compares the views
+  with the flat timing run's latency at SS and FF within 10 ps.
+- `make atpg` gives the stuck-at results of both levels (`doc/test.rst`,
+  Fault coverage) and is part of `make signoff`.
+- The three surviving mutants are named and argued in `doc/test.rst`
+  (Mutation check).
+- The release check of 1.0 was repeated from a fresh clone of `8283f30`, and
+  the slice's routing time and the violations of its first routing iteration
+  are sorted in `runs/signoff_02_release_check.rst`.
+
+A whole `make signoff` from a fresh clone costs more than the time in which
+this work must land on the present machines. The slice alone took 3 h 40 min
+to its GDS there (`runs/signoff_02_release_check.rst`), and the top's stages,
+both sign-off runs and the own checks took 120 minutes more on the faster
+machine of the clean build (`runs/signoff_01_clean.rst`), which routed the
+slice in 66 minutes and is therefore more than twice as fast. The release build of 1.0.1 is therefore still to be made.
 
 RTL freeze is declared at commit `a21be57` (`doc/plan.rst`, RTL freeze). No
 RTL has changed since.
@@ -67,12 +94,27 @@ applies:
   and across the top's outputs is therefore judged by sign-off and flat
   timing, not by the views alone (`runs/top_11_flat_hold.rst`,
   `doc/integration.rst`).
-- The top's Liberty gives its `clk` pin a rising min and max clock tree
-  path of 175.4 and 189.9 ps at SS, although the registers' mean arrival is
-  460.9 ps. This was not explained, so chip integration should take the
-  latency from `doc/integration.rst` (Clock), not from that attribute.
-- Stuck-at fault coverage is not measured, because no ATPG tool is installed
-  (`doc/test.rst`).
+- The views of release 1.0 give the top's `clk` pin a rising min and max
+  clock tree path of 175.4 and 189.9 ps at SS, the latency up to a slice pin
+  only. The fixed views have not yet been written from a top database, so
+  their figures and the 10 ps comparison of `make model-check` have run only
+  on the small case of `tests/cases/clock_tree_path`.
+- Stuck-at results exist for the slice on its netlist before detailed
+  routing (98.57% test coverage, 6,454 patterns). The top has not been run,
+  and the top's patterns have not been simulated. The engine
+  (`scripts/atpg`) is the project's own around the network and SAT solver of
+  the quaigh crate, because quaigh's own ATPG command cannot model the
+  register files' unknown outputs (`doc/test.rst`, Fault coverage).
+- Three mutants survive, one in the slice (29 of 30) and two in the top (29
+  of 30, 19 of 20). Two change no output, and the third changes only the
+  order across streams, which the interface leaves free
+  (`doc/test.rst`, Mutation check).
+- The dispatcher's drain rule (`doc/interface.rst`, Dispatcher) does not say
+  whether `wr_stall` samples taken in reset count. The RTL gives the first
+  drain turn one cycle after a literal reading would, with no output
+  affected.
+- Release 1.0.1 has not been built by one `make signoff` from a fresh clone,
+  nor signed off with `--release`.
 - The lead-cycle assertions name registers inside the slice, which `signoff`
   does not let its bench reach, so they run in the project's own RTL runs
   only, not on netlists.
@@ -97,7 +139,8 @@ applies:
 
 The flow needs the tools of the ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
-KLayout with its Python module (`$PYTHON_EXE`), `jq`, `patch`, and the sign-off
+KLayout with its Python module (`$PYTHON_EXE`), `jq`, `patch`, Rust's `cargo`
+for `make atpg` (which fetches the locked crates from crates.io), and the sign-off
 command `signoff`, which is the project's sign-off: only its verdict
 SIGNOFF PASS signs a level off. `make model` also needs Debian's `rumur`.
 
@@ -108,9 +151,12 @@ SIGNOFF PASS signs a level off. `make model` also needs Debian's `rumur`.
 | `.ci/run` (runs `make ci`) | the test command: lock, design, bench, coverage and mutants on both levels, the slice flow through placement with its floorplan checks, and the early sign-off runs of both levels |
 | `make slice-place`, `make top-place` | a level from synthesis through placement |
 | `make slice-gds`, `make top-gds` | a level through routing to GDS |
-| `make signoff` | every level from a clean checkout to GDS, both `signoff` runs with `--record`, the project's own checks, the peak-workload tables, the IR maps, the hand-off views and their checks, and the layout pictures |
+| `make signoff` | every level from a clean checkout to GDS, both `signoff` runs with `--record`, the project's own checks, the peak-workload tables, the IR maps, the hand-off views and their checks, the stuck-at ATPG and the layout pictures; the sign-off runs and checks are timed into `build/signoff/times.txt` |
 | `make views` | the hand-off views of both levels from their final products, into `build/<level>/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode (`make views-check`, `make model-check` read and check them) |
 | `make lead-cycle-bench`, `make lead-cycle-case` | the lead-cycle assertions on the RTL, and their bad cases |
+| `make atpg` | stuck-at ATPG of both levels' final netlists and the slice's pattern simulation through its chains; builds its engine into `build/tools` with cargo when missing (outside CI) |
+| `make route-markers` | the slice's first detailed routing iteration again, with its violations sorted |
+| `make stage-times MAKE_LOG=FILE` | wall time and threads of every stage of a build |
 | `make model` | the Murphi protocol models (outside CI) |
 
 Every stage writes its database under `build/`, and a stage is redone when
