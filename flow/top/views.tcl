@@ -44,7 +44,7 @@ write_block_model qps_top_$corner qps_top $lib_file $corner ff $derates $comment
 # The clock tree paths are replaced by the whole latency to the register, read
 # here without derates or port driver, as the model itself is measured.
 sta::redirect_string_begin
-report_clock_latency -clock clk -include_internal_latency -digits 3
+report_clock_latency -clocks clk -include_internal_latency -digits 3
 set latency_report [sta::redirect_string_end]
 puts $latency_report
 set clock_latency [dict create]
