@@ -511,12 +511,14 @@ longest chain plus one capture cycle, at 100 MHz.
 Results
 ~~~~~~~
 
-The slice was run on the netlist of its globally routed database
-(``5_1_grt.odb``, after clock tree synthesis and repair) and on that of its
-stitched database (``3_2_stitched.odb``), both from a fresh build of commit
-``8283f30`` while its detailed routing ran. The first run is
-``make -f flow/atpg.mk atpg-slice`` with that netlist in place of
-``6_final.v``, the second the same scripts by hand on the stitched netlist.
+The slice was run on its final netlist (``6_final.v``) from a fresh build of
+commit ``8283f30``, by ``make -f flow/atpg.mk atpg-slice``. The same scripts
+ran earlier in that build on the netlists of its globally routed database
+(``5_1_grt.odb``) and of its stitched database (``3_2_stitched.odb``). The
+final netlist gives exactly the figures of the globally routed one, since
+the changes after global routing only swap cells for other Vt flavors or
+sizes of the same function, and the engine took 326 s on it. The table gives
+the two earlier runs.
 
 .. list-table:: Stuck-at results, ``qps_slice``
    :header-rows: 1
@@ -583,7 +585,7 @@ Faults not detected in the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The test coverage is above 95 %. The faults that remain are the following
-(``5_1_grt`` run).
+(final netlist, the same as the globally routed one).
 
 .. list-table::
    :header-rows: 1
@@ -635,6 +637,13 @@ same simulation to fail at exactly that bit.
    * - Netlist
      - Run
      - Result
+   * - ``6_final``
+     - make atpg-slice
+     - 4 patterns: 151,053 scan-out bits and 1,188 output bits as expected
+   * - ``6_final``, one bit inverted
+     - make atpg-slice
+     - stops at its first mismatch, at cycle 1,309 on chain 5 (pattern 0,
+       unload cycle 146), which is the inverted bit
    * - ``5_1_grt``
      - make atpg-slice
      - 4 patterns: 151,053 scan-out bits and 1,188 output bits as expected
@@ -651,12 +660,10 @@ What is not covered
 
 The figures are for stuck-at faults in one capture cycle. Transition faults
 and the register files' own cells are not tested, and the DI class rests on
-the chain test rather than a simulation of it. No run used the final netlist
-of either level, because neither was written yet. The slice figures come
-from the netlist before detailed routing. The final netlist is expected to
-differ from it only by repair buffers, which has not been checked. The top has not been run. Its chain
-tracing through the slices was tried only on a two-slice netlist written for
-the purpose, and ``atpg-top-sim`` has not been run.
+the chain test rather than a simulation of it. The top has not been run on
+its final netlist. Its chain tracing through the slices was tried only on a
+two-slice netlist written for the purpose, and ``atpg-top-sim`` has not been
+run.
 
 
 Mutation check

@@ -99,9 +99,10 @@ applies:
   only. The fixed views have not yet been written from a top database, so
   their figures and the 10 ps comparison of `make model-check` have run only
   on the small case of `tests/cases/clock_tree_path`.
-- Stuck-at results exist for the slice on its netlist before detailed
-  routing (98.57% test coverage, 6,454 patterns). The top has not been run,
-  and the top's patterns have not been simulated. The engine
+- Stuck-at results exist for the slice on its final netlist (98.57% test
+  coverage, 6,454 patterns, four of them simulated through the chains). The
+  top has not been run on its final netlist, and its patterns have not been
+  simulated. The engine
   (`scripts/atpg`) is the project's own around the network and SAT solver of
   the quaigh crate, because quaigh's own ATPG command cannot model the
   register files' unknown outputs (`doc/test.rst`, Fault coverage).
