@@ -67,10 +67,53 @@ requires the small case above to fail. It does, on the max::
 The rewrite itself was run on the case's model with its report and passes
 the same comparison at 0.0 ps.
 
+On the design
+-------------
+
+The new ``flow/top/views.tcl`` was run at SS and FF on the top's database
+after clock tree repair (``4_2_cts_repair.odb``) of a fresh build of commit
+``8283f30``, with parasitics estimated from placement in place of the
+extracted ones, since the routed top was not yet written. At SS both sinks
+that ``write_timing_model`` chose are slice pins::
+
+   rise -> rise
+       min     max
+     0.000   0.000 source latency
+   199.972         network latency u_slice3/clk
+           225.979 network latency u_slice0/clk
+   191.490 269.006 internal clock latency
+   ---------------
+   391.462 494.985 latency
+
+.. list-table:: Rising clock tree paths of that database, in ps
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - View
+     - min, written
+     - min, now
+     - max, written
+     - max, now
+   * - SS
+     - 200.0
+     - 391.5
+     - 226.0
+     - 495.0
+   * - FF
+     - 131.9
+     - 249.0
+     - 154.7
+     - 321.0
+
+At FF the falling min stayed at 257.0 ps, the one figure where a top
+flip-flop was the chosen sink. These figures come from estimated wires and
+are not those of the routed top.
+
 Not yet measured
 ----------------
 
-No top database was built while this change was made, so the new views of
-the top, their comparison with the flat latency and the tolerance have not run
-on the design. The slice views are unchanged. A slice's flip-flops are its
-only sinks, so its ``write_timing_model`` figures are whole.
+No routed top was built while this change was made, so the views from its
+sign-off parasitics, their comparison with the flat latency and the 10 ps
+tolerance have not run on the design. The slice views are unchanged. A
+slice's flip-flops are its only sinks, so its ``write_timing_model`` figures
+are whole.
