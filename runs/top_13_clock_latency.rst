@@ -105,8 +105,9 @@ that ``write_timing_model`` chose are slice pins::
      - 154.7
      - 321.0
 
-At FF the falling min stayed at 257.0 ps, the one figure where a top
-flip-flop was the chosen sink. These figures come from estimated wires and
+At FF the falling min stayed at 257.0 ps, the one figure where the chosen
+sink was no slice pin but the read clock of a queue register file. These
+figures come from estimated wires and
 are not those of the routed top.
 
 Not yet measured
