@@ -210,6 +210,22 @@ diagnosis and the fix of each run.
      - 0
      - 0
      - cells 1,524.4 um2, 2,555 hold buffers, SIGNOFF PASS
+   * - ``signoff_02_release_check``, slice
+     - fresh clone of ``8283f30``, ``signoff run --record``
+     - +4.4 ps
+     - 0
+     - +1.1 ps
+     - 0
+     - 0
+     - cells 6,282 um2, SIGNOFF PASS, 3 h 40 min to GDS
+   * - ``top_13_clock_latency``
+     - top views on the clock tree database (estimated wires)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - rising clock tree path at SS 391.5 to 495.0 ps, was 200.0 to 226.0
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock

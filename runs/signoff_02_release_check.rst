@@ -112,9 +112,16 @@ The slice reproduced run 07 again. Its ECO printed the same lines (before,
 setup -31.5 ps and hold -10.0 ps; three setup rounds of 47, 7 and 10 swaps;
 after, hold -6.6 ps). It reached its GDS after 3 h 40 min, 2 h 38 min of it
 in detailed routing (18.7 CPU hours), against 66 minutes in run 07 on the
-machine that gave the release figures. The top then started, and its
-stages, its sign-off and the own checks could not end within the time of the
-session that ran them, so they are not reproduced here either.
+machine that gave the release figures. Its sign-off run of ``make signoff``
+gave the figures of release 1.0 exactly::
+
+   setup_slack_ns=0.004367 hold_slack_ns=0.001083 power_mw=48.964 die_area_um2=14814
+   cell_area_um2=6282 wire_length_um=2.6232e+05 synth_cells=29493 timed_endpoints=38894
+   SIGNOFF PASS qps_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top then started. Its stages, its sign-off and the own checks could not
+end within the time of the session that ran them, so they are not
+reproduced here.
 
 Detailed routing of the slice
 -----------------------------
