@@ -9,7 +9,12 @@ vector with one bit per stream. The design is built in ASAP7 as two levels,
 the slice and the L-shaped top `qps_top`, which the chip places eight times,
 with 25 two-port 128 x 64 register-file macros in all.
 
-![routed qps_top](runs/pictures/qps_top.png)
+![qps_top: four slices, the queue register files and the pin groups on the notch](runs/pictures/qps_top.png)
+
+The picture shows `qps_top` after global routing in a fresh build of commit
+`8283f30`, drawn by `scripts/layout_picture.py`, which leaves out wires and
+straps. The slices are blue, the queue register files orange, the standard
+cells grey and the signal pins red.
 
 ## Release 1.0
 
