@@ -119,9 +119,18 @@ gave the figures of release 1.0 exactly::
    cell_area_um2=6282 wire_length_um=2.6232e+05 synth_cells=29493 timed_endpoints=38894
    SIGNOFF PASS qps_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run signoff/qps_slice.toml --release`` was then run on the same
+slice from commit ``ce5f78b``, whose sign-off configuration, RTL, bench and
+constraints are those of ``8283f30``::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS qps_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The top then started. Its stages, its sign-off and the own checks could not
 end within the time of the session that ran them, so they are not
-reproduced here.
+reproduced here. Up to its global routing the top took 15.9 minutes at 4
+threads, and its detailed routing left 3,734 violations after iteration 0,
+which took 24 minutes.
 
 Detailed routing of the slice
 -----------------------------

@@ -44,9 +44,12 @@ either level. They add the following, and release 1.0.1 is not yet built:
   Fault coverage) and is part of `make signoff`.
 - The three surviving mutants are named and argued in `doc/test.rst`
   (Mutation check).
-- The release check of 1.0 was repeated from a fresh clone of `8283f30`, and
-  the slice's routing time and the violations of its first routing iteration
-  are sorted in `runs/signoff_02_release_check.rst`.
+- The release check of 1.0 was repeated from a fresh clone of `8283f30`. The
+  slice came out with the figures of 1.0 exactly, and
+  `signoff run signoff/qps_slice.toml --release` on it ends in SIGNOFF PASS
+  (29 checks). The slice's routing time and the violations of its first
+  routing iteration are sorted in `runs/signoff_02_release_check.rst`. The
+  top of that build was not finished.
 
 A whole `make signoff` from a fresh clone costs more than the time in which
 this work must land on the present machines. The slice alone took 3 h 40 min
