@@ -132,6 +132,89 @@ reproduced here. Up to its global routing the top took 15.9 minutes at 4
 threads, and its detailed routing left 3,734 violations after iteration 0,
 which took 24 minutes.
 
+The top's stages that ended before this record was written took these
+times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 15 15
+
+   * - Level
+     - Stage
+     - Wall time
+     - Threads
+     - Peak memory
+   * - qps_top
+     - 1_synth
+     - 53 s
+     - 4
+     - 0.4 GB
+   * - qps_top
+     - 2_1_floorplan
+     - 0 s
+     - 4
+     - 0.1 GB
+   * - qps_top
+     - 2_2_macros
+     - 22 s
+     - 4
+     - 0.7 GB
+   * - qps_top
+     - 2_3_pins
+     - 0 s
+     - 4
+     - 0.1 GB
+   * - qps_top
+     - 2_4_grid
+     - 4 s
+     - 4
+     - 0.1 GB
+   * - qps_top
+     - 2_5_scan
+     - 1 s
+     - 4
+     - 0.1 GB
+   * - qps_top
+     - 3_1_global
+     - 1.9 min
+     - 4
+     - 0.8 GB
+   * - qps_top
+     - 3_2_repair
+     - 34 s
+     - 4
+     - 1.0 GB
+   * - qps_top
+     - 3_3_place
+     - 3.1 min
+     - 4
+     - 2.1 GB
+   * - qps_top
+     - 3_4_stitched
+     - 1 s
+     - 4
+     - 0.1 GB
+   * - qps_top
+     - 4_1_cts
+     - 1.5 min
+     - 4
+     - 1.0 GB
+   * - qps_top
+     - 4_2_cts_repair
+     - 1.4 min
+     - 4
+     - 1.0 GB
+   * - qps_top
+     - 5_1_grt
+     - 6.2 min
+     - 4
+     - 1.8 GB
+   * - qps_top
+     - all stages
+     - 15.9 min
+     - 
+     - 
+
 Detailed routing of the slice
 -----------------------------
 
