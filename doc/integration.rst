@@ -233,8 +233,10 @@ a difference of more than 10 ps. That tolerance is a third of the 30 ps that
 sign-off allows between a port register and the mean, and it covers the
 insertion of the slice view, which is measured with an ideal edge at the
 slice pin. The views of release 1.0 gave only the part
-of the latency up to a slice pin (175.4 and 189.9 ps at SS), which
-``runs/top_13_clock_latency.rst`` explains.
+of the latency up to a slice pin (175.4 and 189.9 ps at SS, rising), which
+``runs/top_13_clock_latency.rst`` explains. On the routed top the rising
+paths are 366.9 and 458.9 ps at SS and 232.9 and 301.4 ps at FF, from the
+flow's extraction.
 
 The port budgets below count from the mean arrival at the registers of the
 block. The clock tree of the chip must therefore balance ``clk`` as a sink

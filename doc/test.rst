@@ -619,6 +619,56 @@ The test coverage is above 95 %. The faults that remain are the following
        unused write data bits of the metadata store, tied low
      - None
 
+Top
+~~~
+
+The top was run on its final netlist from the same build, with the slices
+and the queue register files as black boxes, by ``scripts/atpg/atpg_level``
+with the slice's traced chains (the commands of ``make atpg-top``). The
+chains traced through the black boxes have the lengths of the chain table,
+2,364 to 2,494.
+
+.. list-table:: Stuck-at results, ``qps_top`` without its slices
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Final netlist
+   * - Faults (cell pins and ports, uncollapsed)
+     - 64,830
+   * - Detected by patterns (DT)
+     - 34,957
+   * - Detected by the chain test (DI)
+     - 19,085
+   * - Unused (UU), tied (TI), blocked (BL), redundant (RE)
+     - 34, 396, 8,088, 33
+   * - ATPG-untestable (AU)
+     - 2,237
+   * - Undetected (UD)
+     - 0
+   * - Fault coverage
+     - 83.36 %
+   * - Test coverage
+     - 96.03 %
+   * - Test coverage without DI
+     - 93.99 %
+   * - Patterns
+     - 547
+   * - Test time at 100 MHz (2,495 cycles a pattern)
+     - 13.6 ms
+
+The fault coverage is low because the slices are black boxes. Of the 8,088
+blocked faults, 5,636 drive only register file inputs (3,740 in the ingress,
+1,872 in the ingress queue) and 2,452 drive only slice inputs. Of the 2,237
+untestable ones, 1,269 need a slice output and 965 a register file output,
+most of them in the dispatcher (1,049) and the egress (872). Run flat, with
+the slices' own test models in place of the boxes, the faults on slice
+inputs and outputs would be observed and controlled through the slices'
+chains. The register files' shadow needs the bypass that the slice table
+names. The 396 tied faults sit on tie cells, 352 of them in the ingress
+queue, 36 in the ingress and 8 at the top level. The top's patterns
+were not simulated (``make atpg-top-sim`` was not run).
+
 Pattern simulation
 ~~~~~~~~~~~~~~~~~~
 
@@ -660,10 +710,9 @@ What is not covered
 
 The figures are for stuck-at faults in one capture cycle. Transition faults
 and the register files' own cells are not tested, and the DI class rests on
-the chain test rather than a simulation of it. The top has not been run on
-its final netlist. Its chain tracing through the slices was tried only on a
-two-slice netlist written for the purpose, and ``atpg-top-sim`` has not been
-run.
+the chain test rather than a simulation of it. The top's patterns have not
+been simulated, and no run has joined the top's and the slices' results into
+one coverage of the whole block.
 
 
 Mutation check

@@ -110,11 +110,40 @@ sink was no slice pin but the read clock of a queue register file. These
 figures come from estimated wires and
 are not those of the routed top.
 
+On the routed top
+-----------------
+
+The routed top of the same build was reached later. ``flow/top/views.tcl``
+ran on its ``6_final.odb`` at SS and FF with the flow's extraction
+(``6_final.spef``) in place of the sign-off parasitics, which that build had
+not yet written. ``write_timing_model`` gave exactly the figures of release
+1.0 (175.4 and 189.9 ps at SS, 115.8 and 301.4 ps at FF, rising), and the
+views now carry the whole latency. The flat timing run's latency session
+read both netlists with the slice's sign-off parasitics and the same top
+extraction, and ``scripts/check_clock_latency.py`` compared the two::
+
+   ok   clock ss min_clock_tree_path rise: view 366.9 ps, measured 372.2 ps, difference -5.3 ps
+   ok   clock ss min_clock_tree_path fall: view 391.1 ps, measured 396.8 ps, difference -5.7 ps
+   ok   clock ss max_clock_tree_path rise: view 458.9 ps, measured 467.1 ps, difference -8.2 ps
+   ok   clock ss max_clock_tree_path fall: view 509.7 ps, measured 509.7 ps, difference +0.0 ps
+   ok   clock ff min_clock_tree_path rise: view 232.9 ps, measured 234.2 ps, difference -1.3 ps
+   ok   clock ff min_clock_tree_path fall: view 240.5 ps, measured 242.7 ps, difference -2.2 ps
+   ok   clock ff max_clock_tree_path rise: view 301.4 ps, measured 301.4 ps, difference +0.0 ps
+   ok   clock ff max_clock_tree_path fall: view 319.3 ps, measured 319.3 ps, difference +0.0 ps
+   PASS clock: 8 clock tree paths within 10 ps of the measured latency
+
+The FF max now lies below the SS max. Where the chosen sink is a slice pin,
+the view reads up to 8.2 ps early at SS, since the slice view's insertion was
+measured with an ideal edge at its pin. The flat run's earliest register is a
+flip-flop in slice 3, and its latest at SS rising the read clock of a register
+file in slice 2.
+
 Not yet measured
 ----------------
 
-No routed top was built while this change was made, so the views from its
-sign-off parasitics, their comparison with the flat latency and the 10 ps
-tolerance have not run on the design. The slice views are unchanged. A
-slice's flip-flops are its only sinks, so its ``write_timing_model`` figures
-are whole.
+These views were not written by ``make views`` from the sign-off parasitics,
+and ``make model-check`` as a whole has not run on them. ASAP7 has one set of
+extraction rules, and the views of the old code gave the release 1.0 figures
+from the flow's extraction, so the figures above are expected to hold, but
+that was not run. The slice views are unchanged. A slice's flip-flops are its
+only sinks, so its ``write_timing_model`` figures are whole.

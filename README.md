@@ -11,9 +11,9 @@ with 25 two-port 128 x 64 register-file macros in all.
 
 ![qps_top: four slices, the queue register files and the pin groups on the notch](runs/pictures/qps_top.png)
 
-The picture shows `qps_top` after global routing in a fresh build of commit
-`8283f30`, drawn by `scripts/layout_picture.py`, which leaves out wires and
-straps. The slices are blue, the queue register files orange, the standard
+The picture shows the routed `qps_top` of a fresh build of commit
+`8283f30`, drawn by `scripts/layout_picture.py` (`make pictures`), which
+leaves out wires and straps. The slices are blue, the queue register files orange, the standard
 cells grey and the signal pins red.
 
 ## Release 1.0
@@ -49,7 +49,8 @@ either level. They add the following, and release 1.0.1 is not yet built:
   `signoff run signoff/qps_slice.toml --release` on it ends in SIGNOFF PASS
   (29 checks). The slice's routing time and the violations of its first
   routing iteration are sorted in `runs/signoff_02_release_check.rst`. The
-  top of that build was not finished.
+  top of that build was routed, but its sign-off run and the own checks did
+  not end in time.
 
 A whole `make signoff` from a fresh clone costs more than the time in which
 this work must land on the present machines. The slice alone took 3 h 40 min
@@ -104,13 +105,14 @@ applies:
   `doc/integration.rst`).
 - The views of release 1.0 give the top's `clk` pin a rising min and max
   clock tree path of 175.4 and 189.9 ps at SS, the latency up to a slice pin
-  only. The fixed views have not yet been written from a top database, so
-  their figures and the 10 ps comparison of `make model-check` have run only
-  on the small case of `tests/cases/clock_tree_path`.
-- Stuck-at results exist for the slice on its final netlist (98.57% test
-  coverage, 6,454 patterns, four of them simulated through the chains). The
-  top has not been run on its final netlist, and its patterns have not been
-  simulated. The engine
+  only. The fixed views give 366.9 and 458.9 ps, within 8.2 ps of the flat
+  latency, but were written from the flow's extraction of the routed top, not
+  by `make views` from the sign-off parasitics, and `make model-check` as a
+  whole has not run on them (`runs/top_13_clock_latency.rst`).
+- Stuck-at results exist for both final netlists: slice 98.57% test
+  coverage (6,454 patterns, four of them simulated through the chains), top
+  with its slices as black boxes 96.03% (547 patterns, 83.36% fault
+  coverage). The top's patterns have not been simulated. The engine
   (`scripts/atpg`) is the project's own around the network and SAT solver of
   the quaigh crate, because quaigh's own ATPG command cannot model the
   register files' unknown outputs (`doc/test.rst`, Fault coverage).
