@@ -219,13 +219,13 @@ diagnosis and the fix of each run.
      - 0
      - cells 6,282 um2, SIGNOFF PASS, 3 h 40 min to GDS
    * - ``top_13_clock_latency``
-     - top views on the clock tree database (estimated wires)
+     - top views on the routed top of the fresh build (flow extraction)
      - not run
      - not run
      - not run
      - not run
      - not run
-     - rising clock tree path at SS 391.5 to 495.0 ps, was 200.0 to 226.0
+     - rising clock tree path at SS 366.9 to 458.9 ps, was 175.4 to 189.9; within 8.2 ps of flat
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock

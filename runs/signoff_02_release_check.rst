@@ -126,14 +126,18 @@ constraints are those of ``8283f30``::
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS qps_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top then started. Its stages, its sign-off and the own checks could not
-end within the time of the session that ran them, so they are not
-reproduced here. Up to its global routing the top took 15.9 minutes at 4
-threads, and its detailed routing left 3,734 violations after iteration 0,
-which took 24 minutes.
+The top then started and reached its GDS in 77 minutes at 4 threads, 58 of
+them in detailed routing. Its flow report (``build/qps_top/6_final.rpt``)
+gives the figures of the clean build of release 1.0 exactly::
 
-The top's stages that ended before this record was written took these
-times:
+   setup ss: worst slack 39.5 ps, tns 0.0 ps
+   hold ff: worst slack 4.3 ps, tns 0.0 ps
+   clock ss: mean arrival 460.9 ps over 1664 registers, port registers -24.5 to +22.9 ps
+   cells 11067, area cells 1524.4 um2, macros and slices 60659.4 um2, rows 5.6% filled
+
+Its sign-off run and the own checks had not ended when this record was
+written, 5 h 15 min after the start, so the top's sign-off of release 1.0 is
+still not reproduced. The top's stages took these times:
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +214,38 @@ times:
      - 4
      - 1.8 GB
    * - qps_top
+     - 5_2_route
+     - 57.7 min
+     - 4
+     - 10.0 GB
+   * - qps_top
+     - 5_3_fill
+     - 21 s
+     - 4
+     - 1.1 GB
+   * - qps_top
+     - 5_4_eco
+     - 50 s
+     - 4
+     - 1.5 GB
+   * - qps_top
+     - 6_final
+     - 18 s
+     - 4
+     - 0.6 GB
+   * - qps_top
+     - 6_gds
+     - 32 s
+     - each tool its own
+     - 1.2 GB
+   * - qps_top
+     - 6_final_report
+     - 1.5 min
+     - 4
+     - 2.3 GB
+   * - qps_top
      - all stages
-     - 15.9 min
+     - 77.2 min
      - 
      - 
 
