@@ -136,7 +136,7 @@ gives the figures of the clean build of release 1.0 exactly::
    cells 11067, area cells 1524.4 um2, macros and slices 60659.4 um2, rows 5.6% filled
 
 Its sign-off run and the own checks had not ended when this record was
-written, 5 h 15 min after the start, so the top's sign-off of release 1.0 is
+written, 5 h 20 min after the start, so the top's sign-off of release 1.0 is
 still not reproduced. The top's stages took these times:
 
 .. list-table::

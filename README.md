@@ -53,14 +53,13 @@ either level. They add the following, and release 1.0.1 is not yet built:
   not end in time.
 
 A whole `make signoff` from a fresh clone costs more than the time in which
-this work must land on the present machines. The slice alone took 3 h 40 min
-to its GDS there (`runs/signoff_02_release_check.rst`), and the top's stages,
-both sign-off runs and the own checks took 120 minutes more on the faster
-machine of the clean build (`runs/signoff_01_clean.rst`), which routed the
-slice in 66 minutes and is therefore more than twice as fast. The release build of 1.0.1 is therefore still to be made.
-
-RTL freeze is declared at commit `a21be57` (`doc/plan.rst`, RTL freeze). No
-RTL has changed since.
+this work must land on the present machines. There the slice took 3 h 55 min
+to its views, 2 h 38 min of it in detailed routing, and the top 77 minutes
+to its GDS (`runs/signoff_02_release_check.rst`). The top's sign-off run and
+the own checks, which took about 75 minutes on the machine of the clean build
+(`runs/signoff_01_clean.rst`), had not ended there after a further 15
+minutes. That machine routed the slice in 66 minutes. The release build of
+1.0.1 is therefore still to be made.
 
 ## Targets and results
 
