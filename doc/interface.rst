@@ -725,6 +725,14 @@ of slice 0 (``ustall``) and ``wr_stall`` before use. For stream *s*:
   where *c* is the cycle of the choice (``wr_stall`` is registered twice on its
   way to the dispatcher).
 
+Samples of ``wr_stall`` taken in reset count as follows. Number the rising
+edges of ``clk`` after ``rst_n`` rises from 1, as under Reset. The window of
+a choice made between edges *e* and *e* + 1 holds the samples of edges *e* - 8
+to *e* - 1. The sample at edge 2, where the top loads its reset values for the
+last time, counts as low whatever ``wr_stall`` was, and a sample at edge 1 or
+earlier counts as high. So drain(*s*) holds at the earliest for the choice
+made between edges 10 and 11, when ``wr_stall[s]`` was low at edges 3 to 9.
+
 With a pointer *p* over the streams, the first stream *s* in the order *p*,
 *p* + 1, ..., *p* + 7 (modulo 8) for which eligible(*s*) or drain(*s*) holds
 takes the slot. An eligible stream sends its oldest chunk, and a draining

@@ -812,9 +812,10 @@ and their order are unchanged. Catching it would need a check of the order
 across streams, which *Jongsong-QPS interface*, section Order and conflicts,
 leaves free and a testbench must not check.
 
-Working this out showed a gap in the drain rule of *Jongsong-QPS interface*,
-section Dispatcher, which does not say whether ``wr_stall`` samples taken in
-reset count. Read literally, with ``wr_stall`` low throughout, it grants the
-first drain turn in the cycle after edge 9 after ``rst_n`` rises, and the RTL
-grants it in the cycle after edge 10. No chunk is waiting in either cycle, so
-no output differs, but the rule does not decide it.
+Working this out showed that the drain rule of *Jongsong-QPS interface*,
+section Dispatcher, did not say whether ``wr_stall`` samples taken in reset
+count. Read literally, with ``wr_stall`` low throughout, it granted the first
+drain turn in the cycle after edge 9 after ``rst_n`` rises, and the RTL grants
+it in the cycle after edge 10. No chunk is waiting in either cycle, so no
+output differs. The section now states the RTL's rule: the sample at edge 2
+counts as low and earlier samples count as high.

@@ -119,10 +119,6 @@ applies:
   of 30, 19 of 20). Two change no output, and the third changes only the
   order across streams, which the interface leaves free
   (`doc/test.rst`, Mutation check).
-- The dispatcher's drain rule (`doc/interface.rst`, Dispatcher) does not say
-  whether `wr_stall` samples taken in reset count. The RTL gives the first
-  drain turn one cycle after a literal reading would, with no output
-  affected.
 - Release 1.0.1 has not been built by one `make signoff` from a fresh clone,
   nor signed off with `--release`.
 - The lead-cycle assertions name registers inside the slice, which `signoff`
