@@ -11,8 +11,7 @@ slice_stamps = $(patsubst %,$(SLICE)/stamps/%.sha256,$(1))
 
 $(SLICE)/stamps/%.sha256: FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $* > $$new; if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 
 .PHONY: FORCE slice-synth slice-floorplan slice-place slice-abstract slice-cts slice-route slice-eco \
 	slice-gds slice-views
@@ -61,7 +60,7 @@ $(SLICE)/1_synth.v: $(call slice_stamps,$(SLICE_RTL) flow/slice/config.mk constr
 slice_stage = mkdir -p $(SLICE)/logs && \
 	SLICE_BUILD=$(SLICE) SLICE_SDC=constraints/qps_slice_flow.sdc $(3) \
 	/usr/bin/time -f "$(2) %e s %M kB" -a -o $(SLICE)/logs/times.txt \
-	openroad -no_init -threads 8 -exit flow/slice/$(1).tcl > $(SLICE)/logs/$(2).log 2>&1 \
+	openroad -no_init -threads $(or $(4),8) -exit flow/slice/$(1).tcl > $(SLICE)/logs/$(2).log 2>&1 \
 	|| { tail -20 $(SLICE)/logs/$(2).log; exit 1; }
 
 # floorplan
@@ -114,8 +113,10 @@ $(SLICE)/5_1_grt.odb: $(SLICE)/4_2_cts_repair.odb $(call slice_stamps,flow/slice
 $(SLICE)/5_1_grt.rpt: $(SLICE)/5_1_grt.odb $(call slice_stamps,flow/slice/report.tcl $(SLICE_TIMING))
 	$(call slice_report,5_1_grt,global)
 
+# The router gives the same routes at 8 and at 14 threads (runs/signoff_03).
+SLICE_ROUTE_THREADS := 14
 $(SLICE)/5_2_route.odb: $(SLICE)/5_1_grt.odb $(call slice_stamps,flow/slice/detail_route.tcl flow/slice/settings.tcl)
-	$(call slice_stage,detail_route,5_2_route)
+	$(call slice_stage,detail_route,5_2_route,,$(SLICE_ROUTE_THREADS))
 
 $(SLICE)/5_3_fill.odb $(SLICE)/5_3_fill.spef &: $(SLICE)/5_2_route.odb $(call slice_stamps,flow/slice/fill.tcl flow/slice/settings.tcl)
 	$(call slice_stage,fill,5_3_fill)
@@ -156,8 +157,7 @@ SLICE_VIEW_SOURCE ?= $(if $(wildcard $(SLICE)/6_final.odb),6_final,3_3_place)
 
 $(SLICE)/stamps/view_source: FORCE
 	@mkdir -p $(dir $@)
-	@echo $(SLICE_VIEW_SOURCE) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; echo $(SLICE_VIEW_SOURCE) > $$new; if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 
 SLICE_VIEW_INPUTS := $(SLICE)/$(SLICE_VIEW_SOURCE).odb $(SLICE)/stamps/view_source \
 	$(call slice_stamps,flow/slice/views.tcl flow/common/timing_model.tcl $(SLICE_COMMON) constraints/qps_slice_func.sdc)
