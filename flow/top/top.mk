@@ -11,16 +11,16 @@ top_stamps = $(patsubst %,$(TOP)/stamps/%.sha256,$(1))
 
 $(TOP)/stamps/%.sha256: FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $* > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $* > $$new; if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 
-.PHONY: FORCE top-synth top-floorplan top-place top-cts top-route top-gds
+.PHONY: FORCE top-synth top-floorplan top-place top-cts top-grt top-route top-gds
 FORCE:
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_5_scan.odb
 top-place: $(TOP)/3_place.rpt $(TOP)/3_4_stitched.odb
 top-cts: $(TOP)/4_2_cts_repair.rpt
+top-grt: $(TOP)/5_1_grt.rpt
 top-route: $(TOP)/5_1_grt.rpt $(TOP)/5_3_fill.odb
 top-gds: $(TOP)/6_final.gds $(TOP)/6_final.rpt
 
@@ -45,7 +45,7 @@ $(TOP)/1_synth.v: $(TOP_ABSTRACT)/qps_slice.lef $(TOP_ABSTRACT)/qps_slice_ss.lib
 top_stage = mkdir -p $(TOP)/logs && \
 	TOP_BUILD=$(TOP) TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_ABSTRACT) $(3) \
 	/usr/bin/time -f "$(2) %e s %M kB" -a -o $(TOP)/logs/times.txt \
-	openroad -no_init -threads 4 -exit flow/top/$(1).tcl > $(TOP)/logs/$(2).log 2>&1 \
+	openroad -no_init -threads $(or $(4),4) -exit flow/top/$(1).tcl > $(TOP)/logs/$(2).log 2>&1 \
 	|| { tail -20 $(TOP)/logs/$(2).log; exit 1; }
 
 TOP_TIMING := flow/top/settings.tcl flow/common/libraries.tcl flow/common/parasitics.tcl \
@@ -104,8 +104,10 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_2_cts_repair.odb $(TOP_VIEWS) $(call top_stamps,flo
 $(TOP)/5_1_grt.rpt: $(TOP)/5_1_grt.odb $(call top_stamps,flow/top/report.tcl $(TOP_TIMING))
 	$(call top_report,5_1_grt,global)
 
+# The router gives the same routes at 4 and at 12 threads (runs/signoff_03).
+TOP_ROUTE_THREADS := 12
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(call top_stamps,flow/top/detail_route.tcl flow/top/settings.tcl)
-	$(call top_stage,detail_route,5_2_route)
+	$(call top_stage,detail_route,5_2_route,,$(TOP_ROUTE_THREADS))
 
 $(TOP)/5_3_fill.odb $(TOP)/5_3_fill.spef &: $(TOP)/5_2_route.odb $(call top_stamps,flow/top/fill.tcl flow/top/settings.tcl)
 	$(call top_stage,fill,5_3_fill)
