@@ -25,23 +25,29 @@ $(ATPG_TOOL): $(ATPG_SOURCES)
 
 # The pattern simulation and its bad case, with one expected bit inverted,
 # run side by side because each takes tens of minutes in Icarus.
-atpg-slice: $(ATPG_TOOL)
-	ATPG_TOOL=$(ATPG_TOOL) scripts/atpg/atpg_level $(ATPG)/qps_slice qps_slice $(BUILD)/qps_slice/6_final.v \
-		rtl/macro/fakeregfile_128x64.v
-	status=0; \
-	scripts/atpg/pattern_sim $(ATPG)/qps_slice/sim $(ATPG)/qps_slice $(ATPG_PATTERNS) none \
-		$(BUILD)/qps_slice/6_final.v > $(ATPG)/qps_slice/pattern_sim.log 2>&1 & simulation=$$!; \
-	if scripts/atpg/pattern_sim $(ATPG)/qps_slice/sim_flipped $(ATPG)/qps_slice $(ATPG_PATTERNS) \
-		$$(cat $(ATPG_FLIP_CASE)/compared_bit) $(BUILD)/qps_slice/6_final.v > $(ATPG)/qps_slice/flipped.log 2>&1; \
-		then echo "FAIL the pattern simulation passed with a flipped expected bit"; status=1; fi; \
+atpg_simulations = status=0; \
+	scripts/atpg/pattern_sim $(1)/sim $(1) $(2) none $(3) > $(1)/pattern_sim.log 2>&1 & simulation=$$!; \
+	if scripts/atpg/pattern_sim $(1)/sim_flipped $(1) $(2) $$(cat $(ATPG_FLIP_CASE)/compared_bit) $(3) \
+		> $(1)/flipped.log 2>&1; then echo "FAIL the pattern simulation passed with a flipped expected bit"; status=1; fi; \
 	wait $$simulation || status=1; \
-	cat $(ATPG)/qps_slice/pattern_sim.log $(ATPG)/qps_slice/flipped.log; \
-	grep -q '^flipped expected bit' $(ATPG)/qps_slice/flipped.log || status=1; \
-	grep -q '^FAIL patterns do not match the netlist' $(ATPG)/qps_slice/flipped.log || status=1; \
+	cat $(1)/pattern_sim.log $(1)/flipped.log; \
+	grep -q '^flipped expected bit' $(1)/flipped.log || status=1; \
+	grep -q '^FAIL patterns do not match the netlist' $(1)/flipped.log || status=1; \
 	exit $$status
 
+# The slice's patterns and chains, which the top's run reads too
+ATPG_SLICE_DONE := $(ATPG)/qps_slice/level.done
+$(ATPG_SLICE_DONE): $(ATPG_TOOL) $(BUILD)/qps_slice/6_final.v
+	rm -f $@
+	ATPG_TOOL=$(ATPG_TOOL) scripts/atpg/atpg_level $(ATPG)/qps_slice qps_slice $(BUILD)/qps_slice/6_final.v \
+		rtl/macro/fakeregfile_128x64.v
+	touch $@
+
+atpg-slice: $(ATPG_SLICE_DONE)
+	$(call atpg_simulations,$(ATPG)/qps_slice,$(ATPG_PATTERNS),$(BUILD)/qps_slice/6_final.v)
+
 # the slices are black boxes whose chains the top chains pass through
-atpg-top: $(ATPG_TOOL) atpg-slice
+atpg-top: $(ATPG_TOOL) $(ATPG_SLICE_DONE)
 	ATPG_TOOL=$(ATPG_TOOL) ATPG_BOX_CHAINS=qps_slice=$(ATPG)/qps_slice/chains.json \
 		scripts/atpg/atpg_level $(ATPG)/qps_top qps_top $(BUILD)/qps_top/6_final.v \
 		rtl/macro/fakeregfile_128x64.v $(BUILD)/qps_slice/6_final.v
@@ -49,6 +55,6 @@ atpg-top: $(ATPG_TOOL) atpg-slice
 # Kept apart from atpg because Icarus already takes about 30 minutes for four
 # patterns through the slice alone, and the top shifts 2,494 cycles each way
 # through four slice netlists.
+atpg-top-sim: export ATPG_SIM_TIMEOUT := 21600
 atpg-top-sim:
-	ATPG_SIM_TIMEOUT=21600 scripts/atpg/pattern_sim $(ATPG)/qps_top/sim $(ATPG)/qps_top $(ATPG_TOP_PATTERNS) none \
-		$(BUILD)/qps_slice/6_final.v $(BUILD)/qps_top/6_final.v
+	$(call atpg_simulations,$(ATPG)/qps_top,$(ATPG_TOP_PATTERNS),$(BUILD)/qps_slice/6_final.v $(BUILD)/qps_top/6_final.v)
