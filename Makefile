@@ -28,9 +28,10 @@ early: slice-place slice-abstract top-synth
 clean:
 	rm -rf $(BUILD)/qps_slice $(BUILD)/qps_top $(BUILD)/signoff
 
-# continuous integration: function checks, then the slice through placement and
-# the constraints of both levels
-ci: ci-function ci-flow early
+# continuous integration: the function checks beside the slice's flow through
+# placement, its views and the constraints of both levels
+ci:
+	$(MAKE) -j 5 --output-sync=recurse ci-function ci-flow early
 
 .PHONY: ci-function
 ci-function:
@@ -44,21 +45,9 @@ ci-flow: slice-place slice-check slice-check-cases
 		status=$$?; grep -E "FAIL|MISS" $(BUILD)/top_floorplan_bad.log; \
 		if [ $$status -eq 0 ]; then echo "check_top_floorplan passed the bad case"; exit 1; fi
 
-# every level from a clean checkout to GDS, then sign-off and the own checks;
-# the top is made in a second pass so that it reads the routed slice's views,
-# while the slice's sign-off runs beside it
-SIGNOFF_TIMES = /usr/bin/time -f "$(1) %e s %M kB" -a -o $(BUILD)/signoff/times.txt
+# every level from a clean checkout to GDS, then sign-off and the own checks,
+# with its whole wall time in build/signoff/build_time.txt
 signoff:
-	$(MAKE) slice-gds slice-views
 	mkdir -p $(BUILD)/signoff
-	status=0; \
-	$(call SIGNOFF_TIMES,signoff_qps_slice) signoff run signoff/qps_slice.toml --out $(BUILD)/signoff/qps_slice -j 8 --record \
-		> $(BUILD)/signoff/qps_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) top-gds || status=1; \
-	wait $$slice || status=1; \
-	cat $(BUILD)/signoff/qps_slice.log; \
-	[ $$status -eq 0 ] || exit 1; \
-	$(call SIGNOFF_TIMES,signoff_qps_top) signoff run signoff/qps_top.toml --out $(BUILD)/signoff/qps_top -j 8 --record || status=1; \
-	$(call SIGNOFF_TIMES,own_checks) $(MAKE) -k xprop scan-shift flat-timing targets checks-cases lead-cycle-slack ir-maps \
-		peak-report views views-check views-check-cases model-check atpg pictures || status=1; \
-	exit $$status
+	/usr/bin/time -f "make_signoff %e s %M kB" -o $(BUILD)/signoff/build_time.txt scripts/signoff_build $(BUILD)
+	cat $(BUILD)/signoff/build_time.txt
