@@ -21,7 +21,10 @@ bench:
 model:
 	bash model/murphi/run.sh $(BUILD)/model
 
-early: slice-place slice-abstract top-synth
+# The views come from a make of their own, so the placed slice comes first.
+early: slice-place
+	$(MAKE) --no-print-directory slice-abstract
+	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/qps_slice.toml --early $(BUILD)/qps_slice/3_3_place.odb --out $(BUILD)/signoff/qps_slice.early
 	signoff run signoff/qps_top.toml --early $(BUILD)/qps_top/1_synth.v --out $(BUILD)/signoff/qps_top.early
 
