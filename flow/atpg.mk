@@ -5,7 +5,7 @@ ATPG := $(CHECKS)/atpg
 ATPG_TOOLS := $(abspath $(BUILD)/tools/atpg)
 ATPG_TOOL := $(ATPG_TOOLS)/bin/scan_atpg
 ATPG_PATTERNS ?= 4
-ATPG_TOP_PATTERNS ?= 1
+ATPG_TOP_PATTERNS ?= 3
 ATPG_SOURCES := scripts/atpg/Cargo.toml scripts/atpg/Cargo.lock scripts/atpg/src/main.rs
 ATPG_FLIP_CASE := tests/cases/atpg_flipped_response
 

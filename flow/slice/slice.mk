@@ -41,7 +41,8 @@ slice-views:
 # synthesis
 # ORFS maps every flip-flop to DFFHQx4 unless it is kept out, and the platform
 # overwrites DONT_USE_CELLS, so the list is given here on the command line.
-SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Its steps share files, so its make runs one job at a time under make -j.
+SLICE_ORFS := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/slice/config.mk WORK_HOME=$(SLICE)/orfs NUM_CORES=8 \
 	VERILOG_FILES='$(SLICE_RTL)' \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'

@@ -25,7 +25,7 @@ top-route: $(TOP)/5_1_grt.rpt $(TOP)/5_3_fill.odb
 top-gds: $(TOP)/6_final.gds $(TOP)/6_final.rpt
 
 # synthesis, with the slices as black boxes
-TOP_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/top/config.mk WORK_HOME=$(TOP)/orfs NUM_CORES=4 \
 	VERILOG_FILES='$(TOP_RTL)' SLICE_VIEWS=$(TOP_ABSTRACT) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*'
