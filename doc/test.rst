@@ -666,15 +666,14 @@ the slices' own test models in place of the boxes, the faults on slice
 inputs and outputs would be observed and controlled through the slices'
 chains. The register files' shadow needs the bypass that the slice table
 names. The 396 tied faults sit on tie cells, 352 of them in the ingress
-queue, 36 in the ingress and 8 at the top level. The top's patterns
-were not simulated (``make atpg-top-sim`` was not run).
+queue, 36 in the ingress and 8 at the top level.
 
 Pattern simulation
 ~~~~~~~~~~~~~~~~~~
 
-``scripts/atpg/pattern_sim`` applies the first four patterns to the netlist
-in Icarus with the kit's cell models and the register file model, through the
-real chains. The chain order and each stage's inversion come from the
+``scripts/atpg/pattern_sim`` applies the first patterns (four in ``make
+atpg-slice``, three in ``make atpg-top-sim``) to the netlist in Icarus with
+the kit's cell models and the register file model, through the real chains. The chain order and each stage's inversion come from the
 netlist, and the scan-out bits and primary outputs that the engine expects
 known are compared. A run meant to fail stops at its first mismatch. In the bad case (``tests/cases/atpg_flipped_response``)
 the 1,001st compared scan-out bit is inverted, and ``make atpg`` requires the
@@ -704,15 +703,24 @@ same simulation to fail at exactly that bit.
    * - ``3_2_stitched``
      - by hand
      - 4 patterns: 155,118 scan-out bits and 1,188 output bits as expected
+   * - top ``6_final`` with four slice ``6_final``
+     - make atpg-top-sim ATPG_TOP_PATTERNS=1
+     - 1 pattern: 46,003 scan-out bits and 298 output bits as expected
+       (16 chains of up to 2,494 through the slices, 4,989 cycles, 38
+       minutes)
+   * - the same, one bit inverted
+     - make atpg-top-sim ATPG_TOP_PATTERNS=1
+     - stops at its first mismatch, at cycle 2,645 on chain 6 (pattern 0,
+       unload cycle 151), which is the inverted bit
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
 The figures are for stuck-at faults in one capture cycle. Transition faults
 and the register files' own cells are not tested, and the DI class rests on
-the chain test rather than a simulation of it. The top's patterns have not
-been simulated, and no run has joined the top's and the slices' results into
-one coverage of the whole block.
+the chain test rather than a simulation of it. Of the top's 547 patterns only
+the first was simulated, and no run has joined the top's and the slices'
+results into one coverage of the whole block.
 
 
 Mutation check

@@ -226,6 +226,30 @@ diagnosis and the fix of each run.
      - not run
      - not run
      - rising clock tree path at SS 366.9 to 458.9 ps, was 175.4 to 189.9; within 8.2 ps of flat
+   * - ``signoff_03_build_time``, slice route
+     - 14 threads from build A's ``5_1_grt.odb``
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - same database as at 8 threads, 114.5 min against 158.4
+   * - ``signoff_03_build_time``, top route
+     - 12 threads from build A's ``5_1_grt.odb``
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - same database as at 4 threads, 44.6 min against 57.7
+   * - ``signoff_03_build_time``, top sign-off
+     - build A's routed top, ``signoff run -j 8 --record``
+     - +39.5 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0
+     - cells 1,524.4 um2, SIGNOFF PASS, 53.4 min, 64% of it DRC
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock

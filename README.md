@@ -31,8 +31,10 @@ run records.
 
 ## Towards release 1.0.1
 
-The commits after `8283f30` change no RTL, constraint or flow stage of
-either level. They add the following, and release 1.0.1 is not yet built:
+The commits after `8283f30` change no RTL, constraint or Tcl stage of
+either level. The detailed routing stages run at more threads, which was
+shown to give the same databases byte for byte. The commits add the
+following, and release 1.0.1 is not yet built:
 
 - The top's Liberty views give `clk` a min and max clock tree path equal to
   the whole latency to the registers, the slices' own insertion included.
@@ -41,25 +43,36 @@ either level. They add the following, and release 1.0.1 is not yet built:
   `doc/integration.rst` (Clock), and `make model-check` compares the views
   with the flat timing run's latency at SS and FF within 10 ps.
 - `make atpg` gives the stuck-at results of both levels (`doc/test.rst`,
-  Fault coverage) and is part of `make signoff`.
+  Fault coverage) and is part of `make signoff`. `make atpg-top-sim`
+  simulates the top's first patterns through the real chains of the top and
+  its four slices. One pattern matched (46,003 scan-out bits) and the
+  flipped-bit case failed at its bit.
 - The three surviving mutants are named and argued in `doc/test.rst`
-  (Mutation check).
-- The release check of 1.0 was repeated from a fresh clone of `8283f30`. The
-  slice came out with the figures of 1.0 exactly, and
-  `signoff run signoff/qps_slice.toml --release` on it ends in SIGNOFF PASS
-  (29 checks). The slice's routing time and the violations of its first
-  routing iteration are sorted in `runs/signoff_02_release_check.rst`. The
-  top of that build was routed, but its sign-off run and the own checks did
-  not end in time.
+  (Mutation check). The drain rule in `doc/interface.rst` (Dispatcher) now
+  says how `wr_stall` samples taken in reset count.
+- The release check of 1.0 was repeated from a fresh clone of `8283f30`
+  (build A, `runs/signoff_02_release_check.rst`). Both levels came out with
+  the figures of 1.0 exactly, the slice's sign-off run and, later, the
+  top's ended in SIGNOFF PASS, and `signoff run signoff/qps_slice.toml
+  --release` on the slice ends in SIGNOFF PASS (29 checks).
+- `make signoff` runs `scripts/signoff_build`, which puts work that reads
+  only finished products beside the next step and times every step with its
+  threads into `build/signoff/times.txt`. The slice routes at 14 threads and
+  the top at 12 (`runs/signoff_03_build_time.rst`).
+- CI runs its function checks beside the slice's flow and took 17.6
+  minutes on a fresh clone (time by step under Use).
+- `make views` wrote the top's views from the sign-off parasitics of build
+  A, and `make model-check` passed on them as a whole, its small case
+  failing (`runs/signoff_03_build_time.rst`).
 
-A whole `make signoff` from a fresh clone costs more than the time in which
-this work must land on the present machines. There the slice took 3 h 55 min
-to its views, 2 h 38 min of it in detailed routing, and the top 77 minutes
-to its GDS (`runs/signoff_02_release_check.rst`). The top's sign-off run and
-the own checks, which took about 75 minutes on the machine of the clean build
-(`runs/signoff_01_clean.rst`), had not ended there after a further 15
-minutes. That machine routed the slice in 66 minutes. The release build of
-1.0.1 is therefore still to be made.
+A whole `make signoff` from a fresh clone took longer than a working session
+before. Build A's slice took 3 h 55 min to its views and its top 77 minutes
+to its GDS, and the top's sign-off run then took 53.4 minutes at `-j 8`,
+64% of it in DRC. With the routing thread counts and the new order, the
+stages measured on these machines add up to about 4 h 52 min
+(`runs/signoff_03_build_time.rst`). That is an estimate. The release build
+of 1.0.1, one `make signoff` from a fresh clone with nothing beside it
+followed by `signoff run --release` at both levels, is still to be made.
 
 ## Targets and results
 
@@ -105,13 +118,13 @@ applies:
 - The views of release 1.0 give the top's `clk` pin a rising min and max
   clock tree path of 175.4 and 189.9 ps at SS, the latency up to a slice pin
   only. The fixed views give 366.9 and 458.9 ps, within 8.2 ps of the flat
-  latency, but were written from the flow's extraction of the routed top, not
-  by `make views` from the sign-off parasitics, and `make model-check` as a
-  whole has not run on them (`runs/top_13_clock_latency.rst`).
+  latency, from the sign-off parasitics of build A; they are released only
+  with 1.0.1 (`runs/signoff_03_build_time.rst`).
 - Stuck-at results exist for both final netlists: slice 98.57% test
   coverage (6,454 patterns, four of them simulated through the chains), top
   with its slices as black boxes 96.03% (547 patterns, 83.36% fault
-  coverage). The top's patterns have not been simulated. The engine
+  coverage). One of the top's patterns has been simulated through its
+  chains. The engine
   (`scripts/atpg`) is the project's own around the network and SAT solver of
   the quaigh crate, because quaigh's own ATPG command cannot model the
   register files' unknown outputs (`doc/test.rst`, Fault coverage).
@@ -120,7 +133,8 @@ applies:
   order across streams, which the interface leaves free
   (`doc/test.rst`, Mutation check).
 - Release 1.0.1 has not been built by one `make signoff` from a fresh clone,
-  nor signed off with `--release`.
+  nor signed off with `--release`. Its build time is an estimate of about
+  4 h 52 min, against a limit of 5 hours, from stages measured separately.
 - The lead-cycle assertions name registers inside the slice, which `signoff`
   does not let its bench reach, so they run in the project's own RTL runs
   only, not on netlists.
@@ -154,16 +168,32 @@ SIGNOFF PASS signs a level off. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | the test command: lock, design, bench, coverage and mutants on both levels, the slice flow through placement with its floorplan checks, and the early sign-off runs of both levels |
+| `.ci/run` (runs `make ci`) | the test command: lock, design, bench, coverage and mutants on both levels beside the slice flow through placement with its floorplan checks, then the early sign-off runs of both levels |
 | `make slice-place`, `make top-place` | a level from synthesis through placement |
 | `make slice-gds`, `make top-gds` | a level through routing to GDS |
-| `make signoff` | every level from a clean checkout to GDS, both `signoff` runs with `--record`, the project's own checks, the peak-workload tables, the IR maps, the hand-off views and their checks, the stuck-at ATPG and the layout pictures; the sign-off runs and checks are timed into `build/signoff/times.txt` |
+| `make signoff` | every level from a clean checkout to GDS, both `signoff` runs with `--record`, the project's own checks, the peak-workload tables, the IR maps, the hand-off views and their checks, the stuck-at ATPG and the layout pictures (`scripts/signoff_build`); each step is timed with its threads into `build/signoff/times.txt`, and the whole build into `build/signoff/build_time.txt` |
 | `make views` | the hand-off views of both levels from their final products, into `build/<level>/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode (`make views-check`, `make model-check` read and check them) |
 | `make lead-cycle-bench`, `make lead-cycle-case` | the lead-cycle assertions on the RTL, and their bad cases |
 | `make atpg` | stuck-at ATPG of both levels' final netlists and the slice's pattern simulation through its chains; builds its engine into `build/tools` with cargo when missing (outside CI) |
+| `make atpg-top-sim` | three of the top's patterns through the chains of the top and its slices, and the same with one expected bit inverted, which must fail (outside `make signoff`, about 75 minutes) |
 | `make route-markers` | the slice's first detailed routing iteration again, with its violations sorted |
 | `make stage-times MAKE_LOG=FILE` | wall time and threads of every stage of a build |
+| `scripts/route_compare OUT LOG_A ODB_A LOG_B ODB_B` | two detailed routes of one database compared by DEF and by the violations of every iteration |
 | `make model` | the Murphi protocol models (outside CI) |
 
 Every stage writes its database under `build/`, and a stage is redone when
 the content of one of its inputs changes.
+
+CI took 17.6 minutes on a fresh clone of commit `1d79343`
+(`runs/signoff_03_build_time.rst`, CI by step):
+
+| Step | Wall time | Beside it |
+|---|---|---|
+| `signoff run --only lock,design,bench,coverage,mutants`, top, then slice | 5.2 min, 2.2 min | slice synthesis, floorplan and placement |
+| lead-cycle bench and bad cases | 2.4 min | slice placement |
+| slice synthesis, floorplan and global placement | 4.3 min | function checks |
+| slice placement with its repair, and its report | 5.8 min | function checks |
+| floorplan checks of both levels and their bad cases | under 1 min | placement report |
+| slice views at SS, FF and TT, side by side | 4.1 min | |
+| top synthesis | 0.9 min | |
+| `signoff run --early`, slice then top | 2.1 min | |
