@@ -712,6 +712,14 @@ same simulation to fail at exactly that bit.
      - make atpg-top-sim ATPG_TOP_PATTERNS=1
      - stops at its first mismatch, at cycle 2,645 on chain 6 (pattern 0,
        unload cycle 151), which is the inverted bit
+   * - top ``6_final`` with four slice ``6_final``
+     - make atpg-top-sim
+     - 3 patterns: 127,969 scan-out bits and 894 output bits as expected
+       (9,979 cycles, 2 hours)
+   * - the same, one bit inverted
+     - make atpg-top-sim
+     - stops at its first mismatch, at cycle 2,645 on chain 6, which is the
+       inverted bit
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
@@ -719,7 +727,7 @@ What is not covered
 The figures are for stuck-at faults in one capture cycle. Transition faults
 and the register files' own cells are not tested, and the DI class rests on
 the chain test rather than a simulation of it. Of the top's 547 patterns only
-the first was simulated, and no run has joined the top's and the slices'
+the first three were simulated, and no run has joined the top's and the slices'
 results into one coverage of the whole block.
 
 

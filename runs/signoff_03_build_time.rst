@@ -107,7 +107,7 @@ Before detailed routing the slice spends most of its hour in two stages,
 clock tree repair (17.3 minutes in build A) and global routing (26.0
 minutes). Their logs give no time per step, so ``4_2_cts_repair`` was run
 again from build A's ``4_1_cts.odb`` with each OpenROAD command wrapped to
-print its wall time. At one thread the stage took 16.3 minutes, of which::
+print its wall time (``scripts/profile_stage.tcl``). At one thread the stage took 16.3 minutes, of which::
 
    profile: read_liberty, read_db   about 47 s (every corner's Liberty)
    profile: repair_design              25.3 s
@@ -121,7 +121,7 @@ single-threaded work. The database written at one thread differs from build
 A's at 8 threads (``cmp``), so this stage keeps its thread count.
 
 ``5_1_grt`` was profiled the same way at 6 threads from build A's
-``4_2_cts_repair.odb``. Up to its timing repair it gave::
+``4_2_cts_repair.odb``. It took 19.5 minutes, of which::
 
    profile: pin_access              306.6 s
    profile: global_route             17.0 s  -congestion_iterations 100 (the first route)
@@ -129,12 +129,16 @@ A's at 8 threads (``cmp``), so this stage keeps its thread count.
    profile: repair_design            25.4 s
    profile: detailed_placement        2.2 s
    profile: global_route            212.7 s  -end_incremental (after repair_design)
+   profile: estimate_parasitics       8.0 s  -global_routing
+   profile: repair_timing           521.5 s  -setup -hold -setup_margin 5 -hold_margin 10 -repair_tns 100
+   profile: global_route             11.0 s  -end_incremental (after repair_timing)
+   profile: check_antennas           11.8 s
 
-Pin access (7.3 minutes at 8 threads in build A's log) and the incremental
-route after ``repair_design``, which reroutes the nets that the repair
-touched, each take more than ten times as long as the first whole route. The rest of the
-stage, ``repair_timing`` and its own incremental route, had not ended when
-this record was written.
+``repair_timing`` (45%), pin access (26%) and the incremental route after
+``repair_design`` (18%), which reroutes the nets that the repair touched,
+make up nine tenths of the stage. The first whole route takes 17 seconds.
+Its database at 6 threads also differs from build A's at 8, so this stage
+too keeps its thread count.
 
 CI by step
 ----------
@@ -337,8 +341,9 @@ bad case of ``make checks-cases`` failed its check.
 The slice's ATPG with its two pattern simulations (``make atpg-slice``) is
 part of ``make signoff`` and took 32 minutes beside build A's top, 4.6 to
 5.4 minutes of it in the engine at 4 threads. The top's pattern simulation
-(``make atpg-top-sim``) is not: it took 38.1 minutes for one pattern, with
-the flipped-bit case beside it.
+(``make atpg-top-sim``) is not: it took 38.1 minutes for one pattern and
+2 h 3 min for three, each with the flipped-bit case beside it, and beside
+other work.
 
 The new order of ``make signoff``
 ---------------------------------
@@ -407,6 +412,5 @@ Not done
   ``scripts/signoff_build`` has not run. Its phases were run separately on
   build A (the top's sign-off run and the checks beside and after it, in the
   order above except for ``-j 10`` and the two chains).
-* The profile of ``5_1_grt`` after its ``repair_design`` (see above).
 * The slice's routing recovery, which would change its layout, was not
   started, since the estimate is under 5 hours.

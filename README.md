@@ -45,7 +45,7 @@ following, and release 1.0.1 is not yet built:
 - `make atpg` gives the stuck-at results of both levels (`doc/test.rst`,
   Fault coverage) and is part of `make signoff`. `make atpg-top-sim`
   simulates the top's first patterns through the real chains of the top and
-  its four slices. One pattern matched (46,003 scan-out bits) and the
+  its four slices. Three patterns matched (127,969 scan-out bits) and the
   flipped-bit case failed at its bit.
 - The three surviving mutants are named and argued in `doc/test.rst`
   (Mutation check). The drain rule in `doc/interface.rst` (Dispatcher) now
@@ -123,7 +123,7 @@ applies:
 - Stuck-at results exist for both final netlists: slice 98.57% test
   coverage (6,454 patterns, four of them simulated through the chains), top
   with its slices as black boxes 96.03% (547 patterns, 83.36% fault
-  coverage). One of the top's patterns has been simulated through its
+  coverage). Three of the top's patterns have been simulated through its
   chains. The engine
   (`scripts/atpg`) is the project's own around the network and SAT solver of
   the quaigh crate, because quaigh's own ATPG command cannot model the
