@@ -171,7 +171,7 @@ SIGNOFF PASS signs a level off. `make model` also needs Debian's `rumur`.
 | `.ci/run` (runs `make ci`) | the test command: lock, design, bench, coverage and mutants on both levels beside the slice flow through placement with its floorplan checks, then the early sign-off runs of both levels |
 | `make slice-place`, `make top-place` | a level from synthesis through placement |
 | `make slice-gds`, `make top-gds` | a level through routing to GDS |
-| `make signoff` | every level from a clean checkout to GDS, both `signoff` runs with `--record`, the project's own checks, the peak-workload tables, the IR maps, the hand-off views and their checks, the stuck-at ATPG and the layout pictures (`scripts/signoff_build`); each step is timed with its threads into `build/signoff/times.txt`, and the whole build into `build/signoff/build_time.txt` |
+| `make signoff` | every level from a clean checkout to GDS, both `signoff` runs with `--release` (the release bars, figures compared with `runs/signoff.csv`), the project's own checks, the peak-workload tables, the IR maps, the hand-off views and their checks, the stuck-at ATPG and the layout pictures (`scripts/signoff_build`); each step is timed with its threads into `build/signoff/times.txt`, and the whole build into `build/signoff/build_time.txt` |
 | `make views` | the hand-off views of both levels from their final products, into `build/<level>/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode (`make views-check`, `make model-check` read and check them) |
 | `make lead-cycle-bench`, `make lead-cycle-case` | the lead-cycle assertions on the RTL, and their bad cases |
 | `make atpg` | stuck-at ATPG of both levels' final netlists and the slice's pattern simulation through its chains; builds its engine into `build/tools` with cargo when missing (outside CI) |
