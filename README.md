@@ -175,7 +175,7 @@ SIGNOFF PASS signs a level off. `make model` also needs Debian's `rumur`.
 | `make views` | the hand-off views of both levels from their final products, into `build/<level>/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode (`make views-check`, `make model-check` read and check them) |
 | `make lead-cycle-bench`, `make lead-cycle-case` | the lead-cycle assertions on the RTL, and their bad cases |
 | `make atpg` | stuck-at ATPG of both levels' final netlists and the slice's pattern simulation through its chains; builds its engine into `build/tools` with cargo when missing (outside CI) |
-| `make atpg-top-sim` | three of the top's patterns through the chains of the top and its slices, and the same with one expected bit inverted, which must fail (outside `make signoff`, about 75 minutes) |
+| `make atpg-top-sim` | three of the top's patterns through the chains of the top and its slices, and the same with one expected bit inverted, which must fail (outside `make signoff`; 2 h 3 min for three patterns with the flipped-bit case beside them, and 38 min for one, `runs/signoff_03_build_time.rst`) |
 | `make route-markers` | the slice's first detailed routing iteration again, with its violations sorted |
 | `make stage-times MAKE_LOG=FILE` | wall time and threads of every stage of a build |
 | `scripts/route_compare OUT LOG_A ODB_A LOG_B ODB_B` | two detailed routes of one database compared by DEF and by the violations of every iteration |
