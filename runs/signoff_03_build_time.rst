@@ -256,8 +256,8 @@ checks run side by side, so the time of a check is read from the ends:
 
 The DRC check ran as 236 windows, each a KLayout process on one core, 8 at
 a time, so it scales with the number of jobs. ``make signoff`` therefore now runs
-the top's sign-off with ``-j 12`` and keeps only 2 or 3 cores for the checks
-beside it.
+the top's sign-off with ``-j 10`` and keeps the other five cores for the
+checks beside it.
 
 The own checks took these times on this machine, each on one core unless
 stated. The first five ran beside the top's sign-off run, the rest after it.
