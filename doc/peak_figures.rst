@@ -1,4 +1,4 @@
-.. written by scripts/peak_report.py from the sign-off reports of the clean build (commit e3fafcd)
+.. written by scripts/peak_report.py from the sign-off reports of commit 9afa5ac
 
 .. list-table::
    :header-rows: 1
