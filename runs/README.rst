@@ -250,6 +250,22 @@ diagnosis and the fix of each run.
      - 0
      - 0
      - cells 1,524.4 um2, SIGNOFF PASS, 53.4 min, 64% of it DRC
+   * - ``signoff_04_release``, slice
+     - release 1.0.1, fresh clone of ``9afa5ac``, ``signoff run --release``
+     - +4.4 ps
+     - 0
+     - +1.1 ps
+     - 0
+     - 0
+     - cells 6,282 um2, SIGNOFF PASS, figures of 1.0
+   * - ``signoff_04_release``, top
+     - release 1.0.1, the same build, ``signoff run -j 10 --release``
+     - +39.5 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0
+     - cells 1,524.4 um2, SIGNOFF PASS, figures of 1.0, whole build 2 h 21 min
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock

@@ -29,12 +29,17 @@ SIGNOFF PASS (29 checks) for the slice and SIGNOFF PASS (30 checks) for the top.
 after `e3fafcd` up to `8283f30` change only `signoff/pending`, documents and
 run records.
 
-## Towards release 1.0.1
+## Release 1.0.1
+
+Release 1.0.1 is commit `9afa5ac`. One `make signoff` from a fresh clone of
+it, with an empty `build/`, ended after 2 h 21 min on a machine of 15 cores,
+and both of its sign-off runs, run with `--release`, ended in SIGNOFF PASS
+(slice 29 checks, top 30), each figure equal to those of release 1.0 in
+`runs/signoff.csv`; every own check passed (`runs/signoff_04_release.rst`).
 
 The commits after `8283f30` change no RTL, constraint or Tcl stage of
 either level. The detailed routing stages run at more threads, which was
-shown to give the same databases byte for byte. The commits add the
-following, and release 1.0.1 is not yet built:
+shown to give the same databases byte for byte. What changed since 1.0:
 
 - The top's Liberty views give `clk` a min and max clock tree path equal to
   the whole latency to the registers, the slices' own insertion included.
@@ -66,18 +71,19 @@ following, and release 1.0.1 is not yet built:
   failing (`runs/signoff_03_build_time.rst`).
 
 A whole `make signoff` from a fresh clone took longer than a working session
-before. Build A's slice took 3 h 55 min to its views and its top 77 minutes
-to its GDS, and the top's sign-off run then took 53.4 minutes at `-j 8`,
-64% of it in DRC. With the routing thread counts and the new order, the
-stages measured on these machines add up to about 4 h 52 min
-(`runs/signoff_03_build_time.rst`). That is an estimate. The release build
-of 1.0.1, one `make signoff` from a fresh clone with nothing beside it
-followed by `signoff run --release` at both levels, is still to be made.
+before: build A's slice took 3 h 55 min to its views and its top 77 minutes
+to its GDS. With the routing thread counts and the new order, the release
+build of 1.0.1 took 8,478 s (2 h 21 min) on its machine. The machine of
+`runs/signoff_03_build_time.rst` took 1.89 times as long to route the same
+slice alone, so the build scales to about 4 h 27 min there, within the 5-hour aim;
+the scale comes from detailed routing, 60% of the build, and the rest may
+scale differently (`runs/signoff_04_release.rst`).
 
 ## Targets and results
 
 Figures are those of the clean build (commit `e3fafcd`) unless a row names
-another run.
+another run. The release build of 1.0.1 (commit `9afa5ac`) gave the same
+sign-off figures and own-check results (`runs/signoff_04_release.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -118,8 +124,9 @@ applies:
 - The views of release 1.0 give the top's `clk` pin a rising min and max
   clock tree path of 175.4 and 189.9 ps at SS, the latency up to a slice pin
   only. The fixed views give 366.9 and 458.9 ps, within 8.2 ps of the flat
-  latency, from the sign-off parasitics of build A; they are released only
-  with 1.0.1 (`runs/signoff_03_build_time.rst`).
+  latency; release 1.0.1 carries the fixed views, which its build wrote from
+  its sign-off parasitics and `make model-check` passed
+  (`runs/signoff_04_release.rst`).
 - Stuck-at results exist for both final netlists: slice 98.57% test
   coverage (6,454 patterns, four of them simulated through the chains), top
   with its slices as black boxes 96.03% (547 patterns, 83.36% fault
@@ -132,9 +139,10 @@ applies:
   of 30, 19 of 20). Two change no output, and the third changes only the
   order across streams, which the interface leaves free
   (`doc/test.rst`, Mutation check).
-- Release 1.0.1 has not been built by one `make signoff` from a fresh clone,
-  nor signed off with `--release`. Its build time is an estimate of about
-  4 h 52 min, against a limit of 5 hours, from stages measured separately.
+- The build time of 1.0.1 against the 5-hour aim was measured on a faster
+  machine (2 h 21 min) and scaled to about 4 h 27 min on the machine of
+  `runs/signoff_03_build_time.rst` by the ratio of one stage; a whole build
+  on that machine has not ended.
 - The lead-cycle assertions name registers inside the slice, which `signoff`
   does not let its bench reach, so they run in the project's own RTL runs
   only, not on netlists.
