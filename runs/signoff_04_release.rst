@@ -22,8 +22,8 @@ A machine of 15 cores (AMD EPYC, one thread per core, 2445 MHz by
 ``/proc/cpuinfo``, 32 MiB L3) and 47 GiB of memory with no swap, booted
 38 minutes before the start. Load at the start was 0.40, 0.08 and 0.03
 over 1, 5 and 15 minutes; nothing but the build ran on it. While the build
-ran, only text was written beside it. Peak memory of any step was 16.0 GB
-(the slice's detailed routing at 14 threads).
+ran, only text was written beside it. Peak memory of any step was 15.2 GB
+(15,984,428 kB, the slice's detailed routing at 14 threads).
 
 This is not the machine of ``signoff_03_build_time``. An earlier start of
 the same build on that machine was cut off when the machine was shut down,
@@ -45,8 +45,7 @@ Scaled by 1.89, the whole build would take about 16,020 s, or 4 h 27 min,
 on the machine of ``signoff_03``, within the 5-hour aim by 33 minutes. The
 estimate of ``signoff_03`` for that machine was 4 h 52 min. The scale is
 taken from detailed routing, 5,057 s or 60% of the whole build here at both
-levels; a stage
-that scales worse on the slower machine (memory-bound work, the
+levels; a stage that scales worse on the slower machine (memory-bound work, the
 single-core checks) would make the scaled figure longer, and that was not
 measured.
 
@@ -454,7 +453,7 @@ of 1,524.4 um2, the lines of ``signoff_02``, and the slice's gives setup
 violations of ``signoff_03`` after each of its seven iterations (16,014,
 2,584, 2,023, 53, 11, 11, 0). The databases themselves were not compared
 with those of build A, whose folders were lost with the former machine;
-the layout pictures below are the only comparison of the layouts.
+the layout pictures (below) are the only comparison of the layouts.
 
 The own checks
 --------------
@@ -485,9 +484,9 @@ their logs under ``build/signoff/logs/``:
   ``doc/test.rst``.
 * ``views``, ``pictures``, ``ir-maps`` and ``peak-report`` wrote their
   products. The two layout pictures, drawn from the final DEF of each level
-  (cells, macros and pins, not wires), came out byte for byte as committed
-  from build A of ``signoff_02``. ``peak-report`` rewrote ``doc/peak_figures.rst`` with every
-  figure as before; only its first line, which names the build, changed.
+  (cells, macros and pins, not wires), came out byte for byte as committed in
+  ``runs/pictures``. ``peak-report`` rewrote ``doc/peak_figures.rst`` with
+  every figure as before; only its first line, which names the build, changed.
 
 ``make atpg-top-sim`` is not part of ``make signoff`` and was not run in
 this build.
