@@ -322,6 +322,146 @@ A slice chain then holds about 1,230 flip-flops, and a top chain about
 8 x (3,000 - 125) / 2 = 11,500 flip-flops before a top chain passes the limit.
 
 
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells, so that a fix found after the base
+layers are made needs new metal and via masks only. A cluster stands in one
+row and holds enough gates for a small fix of its own and one scan flip-flop.
+Every cell is low Vt, the flavor of the flip-flops and of most of the logic
+that synthesis maps, so a spare has the delay of the gates that it joins or
+replaces. The drives are the smallest that the flow uses, because the ``*xp*``
+cells are kept out of the flow. ASAP7 has no 2:1 mux, so AOI22 with one of the
+inverters serves as one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 58
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - Gating, or a mux with three of them.
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - Gating with active-low terms.
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - Polarity, select of a mux.
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - Delay on a hold path, or a split load.
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - A term added to an enable.
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - A term added to an enable.
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 2:1 mux with an inverter.
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - Compare or parity bit.
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - A register added to a path.
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - Holds every input of the cluster low.
+
+A cluster is 5.562 um wide and takes 1.50 um2. Its cells are named
+``spare_cNN_TYPE_K`` (``spare_c07_nand2_1``), its tie cell ``spare_cNN_tie`` and
+the tie net ``spare_cNN_lo``. The flow, the checks and the metal-only ECO find
+them by the prefix ``spare_``.
+
+Placement
+~~~~~~~~~
+
+The clusters are placed by the flow right after global placement, locked, and
+the legalizer moves the logic off them. A point that falls on a macro moves to
+the nearest free row, and adds no cluster where one already stands within half
+a pitch.
+
+In the slice the points lie on an 8 x 7 grid over the core, at a pitch of
+14.80 x 16.62 um, through the compare-exchange network and the rest of the
+logic alike. The register files take the bottom right of the core and the
+channels between them hold no rows. Of the ten points over them, two give
+clusters in the rows beside the first register file and eight add none,
+because the next row of the grid covers the rows above the register files.
+That leaves 48 clusters.
+Every row site must lie within 20 um (Manhattan, to the centre of a cluster)
+of a spare. This is the distance at which a pitch of about 15 um, the pitch
+that the count below sets, still covers the rows above the register files and
+the core's corners.
+
+At the top the 19 clusters lie where global placement puts the top's own
+logic and on the chain's path round the L's corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Region
+     - Clusters
+     - Points
+   * - T1
+     - 9
+     - A 3 x 3 grid over the area right of slice 0 and above slice 2, up to
+       the notch (ingress, ingress queue, dispatcher).
+   * - channel crossing
+     - 1
+     - Right of the gap between slices 0 and 1, at the reset synchronizer and
+       the foot of the dispatcher.
+   * - egress
+     - 4
+     - Three in the channel between slice 3 and the right edge, beside slice
+       3's down side where the egress registers sit, and one in the channel
+       under the notch on the way to the ``m_axis`` pins.
+   * - left channel
+     - 3
+     - Beside slice 0's down side, at the turn between slices 0 and 1, and
+       beside slice 1's up side.
+   * - channels
+     - 2
+     - One in the channel between slices 1 and 2 and one between slices 2
+       and 3, at mid height.
+
+Every top cell but the tie cells must lie within 45 um of a cluster. The
+T1 grid's pitch of 38.3 x 43.5 um leaves up to 41 um from a grid point to the
+corner of its square, and the margin allows for the cells that repair adds.
+Tie cells hold constants such as the slices' ``module_id`` straps, which no fix
+would change.
+
+Count
+~~~~~
+
+The aim is 1.5 to 2% of each level's standard cells, taps and fill not
+counted. The slice's 48 clusters hold 576 spare cells and 48 tie cells, and
+the top's 19 hold 228 and 19.
+
+Held cells
+~~~~~~~~~~
+
+Every input but the flip-flop's clock is tied low by the cluster's one tie
+cell, which drives the cluster's 26 inputs, about 16 fF with the wire against
+its 46 fF limit. Outputs are left open. The gates, the tie cell and the tie
+net are marked ``dont_touch`` when they are placed, so that no repair resizes,
+buffers or removes them. The tree builder stops on a flip-flop marked
+``dont_touch`` (ODB-0370), so the spare flip-flops are marked once the clock
+tree is built.
+
+Each spare flip-flop's clock pin is on the clock net before the tree is built,
+so it hangs on its nearest clock leaf, and an ECO that uses it needs no new
+clock wire. It is on no scan chain. A chain through it would give the tester
+a bit that holds nothing, and an ECO that used it would have to stitch the
+chain again. The scan shift check counts the spare flip-flops by name apart
+from the chains, and the chain lengths in the scan section are those without
+them.
+
+
 Physical plan
 -------------
 

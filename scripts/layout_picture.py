@@ -97,6 +97,7 @@ pin_layer = layer(5)
 dark_text_layer = layer(6)
 light_text_layer = layer(7)
 halo_layer = layer(8)
+spare_layer = layer(9)
 top.shapes(outline_layer).insert(die)
 
 # Text and pin markers are sized in pixels, so that they stay legible at
@@ -110,6 +111,7 @@ height_pixels = round(view_box.height() / pixel)
 orientations_turned = {"E", "W", "FE", "FW"}
 partitions = []
 memories = []
+spare_clusters = {}
 cell_count = 0
 for words in sections["COMPONENTS"]:
     if len(words) < 3 or words[0] != "-":
@@ -137,6 +139,15 @@ for words in sections["COMPONENTS"]:
     elif master["class"].startswith("CORE") and master["class"] not in ("CORE SPACER", "CORE WELLTAP"):
         top.shapes(cell_layer).insert(box)
         cell_count += 1
+        cluster = re.match(r"spare_c\d+", instance)
+        if cluster:
+            spare_clusters[cluster.group(0)] = spare_clusters.get(cluster.group(0), db.Box()) + box
+
+# A spare cluster is one row high, under a pixel, so it is drawn at least
+# three pixels tall.
+for box in spare_clusters.values():
+    grow = max(0, round((3 * pixel - box.height()) / 2))
+    top.shapes(spare_layer).insert(box.enlarged(round(pixel / 2), grow))
 
 # pins
 transforms = {
@@ -295,6 +306,7 @@ for edge_index, horizontal, outward, members in sorted(group_spans, key=lambda g
 colours = [
     (outline_layer, 0xf3f3f0, 0x303030, 2),
     (cell_layer, 0xb9bfc7, 0xb9bfc7, 0),
+    (spare_layer, 0x1f9e4a, 0x0f5e2a, 1),
     (memory_layer, 0xe0892b, 0x8a4a0a, 1),
     (partition_layer, 0x3f6fae, 0x1d3c66, 1),
     (pin_layer, 0xc8202a, 0xc8202a, 0),
@@ -323,4 +335,5 @@ view.save_image_with_options(picture, width_pixels, height_pixels, 0, 2, 0, db.D
 if not os.path.exists(picture):
     sys.exit(f"layout_picture: no picture written for {def_file}")
 print(f"{picture}: {width_pixels} x {height_pixels} pixels, {cell_count} cells, "
-      f"{len(partitions)} partitions, {len(memories)} memories, {len(pins)} pins in {len(groups)} groups")
+      f"{len(spare_clusters)} spare clusters, {len(partitions)} partitions, {len(memories)} memories, "
+      f"{len(pins)} pins in {len(groups)} groups")

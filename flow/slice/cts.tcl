@@ -190,4 +190,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 check_placement -verbose
 
+# spare flip-flops, on their leaves now, are held from here on
+source flow/common/spares.tcl
+spare_hold_flops [ord::get_db_block]
+
 write_db $build/4_1_cts.odb

@@ -1,7 +1,7 @@
 source flow/slice/settings.tcl
 set build $::env(SLICE_BUILD)
 
-read_db $build/3_2_stitched.odb
+read_db $build/3_2_spares.odb
 source flow/common/libraries.tcl
 source flow/common/parasitics.tcl
 set sdc_file $::env(SLICE_SDC)

@@ -87,7 +87,12 @@ $(SLICE)/3_1_global.odb: $(SLICE)/2_5_scan.odb $(call slice_stamps,flow/slice/gl
 $(SLICE)/3_2_stitched.odb: $(SLICE)/3_1_global.odb $(call slice_stamps,flow/slice/scan_stitch.tcl flow/slice/settings.tcl)
 	$(call slice_stage,scan_stitch,3_2_stitched)
 
-$(SLICE)/3_3_place.odb: $(SLICE)/3_2_stitched.odb $(call slice_stamps,flow/slice/place_repair.tcl $(SLICE_COMMON) $(SLICE_FLOW_SDC))
+# spare cells, locked in the rows before the placement is legalized
+$(SLICE)/3_2_spares.odb: $(SLICE)/3_2_stitched.odb $(call slice_stamps,flow/slice/spares.tcl flow/common/spares.tcl flow/slice/settings.tcl)
+	$(call slice_stage,spares,3_2_spares)
+	grep '^spares:' $(SLICE)/logs/3_2_spares.log | tail -1
+
+$(SLICE)/3_3_place.odb: $(SLICE)/3_2_spares.odb $(call slice_stamps,flow/slice/place_repair.tcl $(SLICE_COMMON) $(SLICE_FLOW_SDC))
 	$(call slice_stage,place_repair,3_3_place)
 
 $(SLICE)/3_place.rpt: $(SLICE)/3_3_place.odb $(call slice_stamps,flow/slice/report_place.tcl $(SLICE_COMMON) constraints/qps_slice_func.sdc)
@@ -98,7 +103,7 @@ $(SLICE)/3_place.rpt: $(SLICE)/3_3_place.odb $(call slice_stamps,flow/slice/repo
 SLICE_TIMING := $(SLICE_COMMON) $(SLICE_FLOW_SDC)
 slice_report = $(call slice_stage,report,$(1)_report,SLICE_STAGE=$(1) SLICE_PARASITICS=$(2)) && cat $(SLICE)/$(1).rpt
 
-$(SLICE)/4_1_cts.odb: $(SLICE)/3_3_place.odb $(call slice_stamps,flow/slice/cts.tcl $(SLICE_TIMING))
+$(SLICE)/4_1_cts.odb: $(SLICE)/3_3_place.odb $(call slice_stamps,flow/slice/cts.tcl flow/common/spares.tcl $(SLICE_TIMING))
 	$(call slice_stage,cts,4_1_cts)
 
 $(SLICE)/4_2_cts_repair.odb: $(SLICE)/4_1_cts.odb $(call slice_stamps,flow/slice/cts_repair.tcl flow/slice/closure.tcl $(SLICE_TIMING))
@@ -193,3 +198,4 @@ slice-check-cases: $(SLICE)/3_3_place.odb
 		>> $(SLICE)/cases/floorplan_misplaced.log 2>&1; then \
 		echo "check_floorplan passed the misplaced case"; exit 1; fi
 	grep MISS $(SLICE)/cases/floorplan_misplaced.log
+

@@ -353,4 +353,8 @@ puts "scan: $removed buffers of the old order removed"
 detailed_placement -max_displacement $legal_reach
 check_placement -verbose
 
+# spare flip-flops, on their leaves now, are held from here on
+source flow/common/spares.tcl
+spare_hold_flops [ord::get_db_block]
+
 write_db $build/4_1_cts.odb

@@ -1,6 +1,6 @@
 source flow/top/settings.tcl
 
-read_db $build/3_1_global.odb
+read_db $build/3_1_spares.odb
 source flow/common/libraries.tcl
 foreach scene $corners {
   read_liberty -corner $scene $slice_views/qps_slice_$scene.lib

@@ -30,6 +30,10 @@ foreach inst [$block getInsts] {
   if {![regexp {^SDFHx} [[$inst getMaster] getName]]} {
     continue
   }
+  # spare flip-flops stay out of the chains
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match u_reset_sync/first_stage* [$inst getName]]} {
     set first_stage $inst
   } elseif {[string match u_reset_sync/sync_rst_n* [$inst getName]]} {

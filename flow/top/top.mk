@@ -73,7 +73,12 @@ $(TOP)/2_5_scan.odb: $(TOP)/2_4_grid.odb $(call top_stamps,flow/top/scan_replace
 $(TOP)/3_1_global.odb: $(TOP)/2_5_scan.odb $(TOP_VIEWS) $(call top_stamps,flow/top/global_place.tcl $(TOP_TIMING))
 	$(call top_stage,global_place,3_1_global)
 
-$(TOP)/3_2_repair.odb: $(TOP)/3_1_global.odb $(TOP_VIEWS) $(call top_stamps,flow/top/repair.tcl $(TOP_TIMING))
+# spare cells, locked in the rows before repair and legalization
+$(TOP)/3_1_spares.odb: $(TOP)/3_1_global.odb $(call top_stamps,flow/top/spares.tcl flow/common/spares.tcl flow/top/settings.tcl)
+	$(call top_stage,spares,3_1_spares)
+	grep '^spares:' $(TOP)/logs/3_1_spares.log | tail -1
+
+$(TOP)/3_2_repair.odb: $(TOP)/3_1_spares.odb $(TOP_VIEWS) $(call top_stamps,flow/top/repair.tcl $(TOP_TIMING))
 	$(call top_stage,repair,3_2_repair)
 
 $(TOP)/3_3_place.odb $(TOP)/3_place.rpt &: $(TOP)/3_2_repair.odb $(TOP_VIEWS) $(call top_stamps,flow/top/detail_place.tcl $(TOP_TIMING))
@@ -88,7 +93,7 @@ $(TOP)/3_4_stitched.odb: $(TOP)/3_3_place.odb $(call top_stamps,flow/top/scan_st
 # clock tree
 top_report = $(call top_stage,report,$(1)_report,TOP_STAGE=$(1) TOP_PARASITICS=$(2)) && cat $(TOP)/$(1).rpt
 
-$(TOP)/4_1_cts.odb: $(TOP)/3_4_stitched.odb $(TOP_VIEWS) $(call top_stamps,flow/top/cts.tcl $(TOP_TIMING))
+$(TOP)/4_1_cts.odb: $(TOP)/3_4_stitched.odb $(TOP_VIEWS) $(call top_stamps,flow/top/cts.tcl flow/common/spares.tcl $(TOP_TIMING))
 	$(call top_stage,cts,4_1_cts)
 
 $(TOP)/4_2_cts_repair.odb: $(TOP)/4_1_cts.odb $(TOP_VIEWS) $(call top_stamps,flow/top/cts_repair.tcl $(TOP_TIMING))
