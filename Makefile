@@ -43,6 +43,8 @@ ci-function:
 	$(MAKE) lead-cycle-bench lead-cycle-case
 
 ci-flow: slice-place slice-check slice-check-cases
+	SPARES_OUT=$(BUILD)/checks/spares_placed SPARES_LEVELS=qps_slice SPARES_ODB_qps_slice=$(BUILD)/qps_slice/3_3_place.odb \
+		openroad -no_init -exit scripts/check_spares.tcl
 	TOP_CHECK=tests/cases/top_floorplan_bad/floorplan.def TOP_CHECK_LEFS=tests/cases/top_floorplan_bad/qps_slice.lef \
 		openroad -exit -no_init scripts/check_top_floorplan.tcl > $(BUILD)/top_floorplan_bad.log 2>&1; \
 		status=$$?; grep -E "FAIL|MISS" $(BUILD)/top_floorplan_bad.log; \

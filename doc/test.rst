@@ -295,8 +295,8 @@ plan, and a full load or unload takes 2,494 shift cycles (24.9 us at 100 MHz).
 Storage off the chains
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every flip-flop of the block is on a chain, both stages of the reset
-synchronizer included. The storage below is not.
+Every functional flip-flop of the block is on a chain, both stages of the
+reset synchronizer included. The storage below is not.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +313,11 @@ synchronizer included. The storage below is not.
      - 5 per slice and 5 in the ingress queue, 25 in all
      - Macros without scan. The design has no memory self-test, and their
        cells are not tested.
+   * - Spare flip-flops (``SDFHx1``, ``spare_cNN_sdff_0``)
+     - 48 per slice and 19 at the top, 211 in all
+     - Kept off the chains to avoid a re-stitch when an ECO uses one.
+       ``D``, ``SI`` and ``SE`` are tied low by the cluster's tie cell and
+       ``QN`` is open, and on a chain each would add a bit of no use.
 
 
 Shift-mode timing
@@ -400,9 +405,13 @@ inputs low. The flip-flops start unknown, and the number of edges until
 ``scan_out[j]`` first shows a known value is the length of chain *j*. Each
 chain is loaded with 256 random bits, which must come out in order, inverted
 when the length is odd. The check also requires the chain lengths of a level
-to add up to the flip-flops in its netlist. The cell models have no delays
-except 10 ps on flip-flop outputs, and the simulation therefore checks
-connection and order, not timing.
+to add up to the flip-flops in its netlist other than the spares. The spare
+flip-flops are found by their name (``spare_``) and counted apart. Their
+number must be that of the plan, 48 in a slice and 19 at the top, and none
+may be reached through buffers or inverters from a flip-flop, a scan input or
+a slice's scan output, or reach a scan input or a scan output in the same way.
+The cell models have no delays except 10 ps on flip-flop outputs, and the
+simulation therefore checks connection and order, not timing.
 
 .. list-table:: Shift simulation on the final databases of the clean build
    :header-rows: 1
@@ -496,8 +505,21 @@ the scan path, and stuck-at-0 on the ``scan_en`` network; unused (UU), tied
 (TI), blocked (BL), with no path to an observed point, and redundant (RE),
 where the solver proves that no pattern exists even with the black box
 outputs free; ATPG-untestable (AU), where the pattern that the solver found
-relies on register file outputs, which are unknown; and undetected (UD). The untestable classes UU, TI, BL
-and RE are left out of the test coverage. AU counts against it.
+relies on register file outputs, which are unknown; spare (SP), the pins of
+the spare cells; and undetected (UD). The untestable classes UU, TI, BL, RE
+and SP are left out of the test coverage. AU counts against it.
+
+A cell named ``spare_`` is kept out of the capture model and its faults are
+classed SP while every input other than a flip-flop's clock is tied and no
+output is connected. The tie cell of a cluster is a spare while it drives only
+spare cells. A spare cell that an ECO has taken into use is modelled as logic
+again, and a spare flip-flop taken into use then fails the chain trace,
+because it is on no chain. The summary gives the fault coverage with the SP
+faults (``fault_coverage_percent``) and without them
+(``fault_coverage_without_spares_percent``), and the test coverage without
+them (``test_coverage_percent``) and with them counted against it
+(``test_coverage_spares_counted_percent``). The figures without the spares
+compare with those of netlists that had none, such as release 1.0.1.
 
 Protocol
 ~~~~~~~~

@@ -2,7 +2,7 @@
 CHECKS := $(BUILD)/checks
 checks_latest = $(lastword $(sort $(wildcard $(BUILD)/$(1)/[3-6]_*.odb)))
 
-.PHONY: xprop scan-shift flat-timing targets checks-cases ir-maps peak-report pictures route-markers stage-times
+.PHONY: xprop scan-shift flat-timing targets spares-check checks-cases ir-maps peak-report pictures route-markers stage-times
 
 # four-state simulation from unknown inputs through reset, RTL and final netlists
 xprop:
@@ -19,6 +19,10 @@ flat-timing:
 targets:
 	TARGETS_OUT=$(CHECKS)/targets timeout 3600 openroad -no_init -exit scripts/targets.tcl
 
+# spare clusters of both final databases, against the plan and their spare stages
+spares-check:
+	SPARES_OUT=$(CHECKS)/spares timeout 1800 openroad -no_init -exit scripts/check_spares.tcl
+
 # Each bad case must make its check fail.
 checks-cases:
 	mkdir -p $(CHECKS)/cases
@@ -30,6 +34,10 @@ checks-cases:
 		openroad -no_init -exit tests/cases/scan_chain_short.tcl > $(CHECKS)/cases/scan_chain_short.log 2>&1
 	! scripts/scan_shift $(CHECKS)/cases/scan $(CHECKS)/cases/scan_chain_short.odb >> $(CHECKS)/cases/scan_chain_short.log 2>&1
 	grep '^FAIL slice: chains hold' $(CHECKS)/cases/scan_chain_short.log
+	SLICE_ODB=$(BUILD)/qps_slice/3_3_place.odb CASE_ODB=$(CHECKS)/cases/scan_chain_spare.odb \
+		openroad -no_init -exit tests/cases/scan_chain_spare.tcl > $(CHECKS)/cases/scan_chain_spare.log 2>&1
+	! scripts/scan_shift $(CHECKS)/cases/spare $(CHECKS)/cases/scan_chain_spare.odb >> $(CHECKS)/cases/scan_chain_spare.log 2>&1
+	grep '^FAIL slice: spare flip-flop spare_c00_sdff_0 shifts' $(CHECKS)/cases/scan_chain_spare.log
 	! FLAT_OUT=$(CHECKS)/cases/flat_timing FLAT_MODES=func FLAT_SDC=tests/cases/flat_timing_tight.sdc \
 		sta -no_init -exit scripts/flat_timing.tcl > $(CHECKS)/cases/flat_timing_tight.log 2>&1
 	grep '^FAIL func ss setup' $(CHECKS)/cases/flat_timing_tight.log
@@ -38,6 +46,15 @@ checks-cases:
 	! TARGETS_OUT=$(CHECKS)/cases/targets TARGETS_qps_slice=$(CHECKS)/cases/targets_slvt.odb \
 		openroad -no_init -exit scripts/targets.tcl >> $(CHECKS)/cases/targets_slvt.log 2>&1
 	grep -E '^qps_slice +SLVT cells .* FAIL$$' $(CHECKS)/cases/targets_slvt.log
+	SLICE_ODB=$(call checks_latest,qps_slice) CASE_ODB=$(CHECKS)/cases/spares_moved.odb \
+		openroad -no_init -exit tests/cases/spares_moved.tcl > $(CHECKS)/cases/spares_moved.log 2>&1
+	! SPARES_OUT=$(CHECKS)/cases/spares SPARES_LEVELS=qps_slice SPARES_ODB_qps_slice=$(CHECKS)/cases/spares_moved.odb \
+		openroad -no_init -exit scripts/check_spares.tcl >> $(CHECKS)/cases/spares_moved.log 2>&1
+	grep -E '^qps_slice +inputs on own tie net .* FAIL$$' $(CHECKS)/cases/spares_moved.log
+	grep -E '^qps_slice +outputs unloaded .* FAIL$$' $(CHECKS)/cases/spares_moved.log
+	grep -E '^qps_slice +master, place, orientation .* FAIL$$' $(CHECKS)/cases/spares_moved.log
+	grep -E '^qps_slice +placement status .* FAIL$$' $(CHECKS)/cases/spares_moved.log
+	grep -E '^qps_slice +dont_touch .* FAIL$$' $(CHECKS)/cases/spares_moved.log
 
 # IR maps for doc/grid.rst from both levels' signoff runs, at 1.25 times peak
 ir-maps:

@@ -8,6 +8,8 @@ from collections import Counter, defaultdict
 
 SHIFT_MHZ = 100
 CAPTURE_CYCLES = 1
+CODES = ("DT", "DI", "UU", "TI", "BL", "RE", "SP", "AU", "UD")
+SPARE_PREFIX = "spare_"
 
 
 def fail(message):
@@ -64,20 +66,28 @@ def main():
         fed[node] = frozenset(found) if found else None
 
     classes = Counter()
+    spare_cells = set()
     causes = Counter()
     modules = defaultdict(Counter)
     with open(os.path.join(folder, "faults.txt")) as handle:
         for index, line in enumerate(handle):
             code, stuck, label = line.split(" ", 2)
             label = label.strip()
+            if code not in CODES:
+                fail(f"fault {index}: unknown class {code}")
             classes[code] += 1
-            if code in ("DT", "DI"):
-                continue
+            if index // 2 >= len(sites):
+                fail(f"fault {index}: more faults than the model's sites")
             node, site_label = sites[index // 2]
             if site_label != label:
                 fail(f"fault {index}: {label} does not match the model's {site_label}")
+            if code in ("DT", "DI"):
+                continue
             depth = label.count("/")
             module = label.split("/")[0] if depth >= 2 else ("ports" if depth == 0 else "no_hierarchy")
+            if code == "SP":
+                module = "spares"
+                spare_cells.add(label.rsplit("/", 1)[0])
             modules[code][module] += 1
             if code == "BL":
                 cause = f"feeds only {' and '.join(sorted(reaches[node]))} inputs" if node >= 0 and reaches[node] \
@@ -91,15 +101,24 @@ def main():
                 cause = "output not connected"
             elif code == "RE":
                 cause = "redundant logic"
+            elif code == "SP" and label.startswith(SPARE_PREFIX):
+                cause = "spare cell, inputs tied and outputs unobserved"
+            elif code == "SP":
+                cause = "buffer that drives only spare cells"
             else:
                 cause = "not detected within the limits"
             causes[(code, cause)] += 1
 
+    # every fault of the model in exactly one class, as the engine counted them
     total = int(engine["faults"])
-    if sum(classes.values()) != total:
-        fail("fault classes do not add up")
+    if sum(classes.values()) != total or total != 2 * len(sites):
+        fail(f"{sum(classes.values())} faults classed, the engine has {total}, the model {2 * len(sites)}")
+    for code in CODES:
+        if classes[code] != int(engine.get(code, -1)):
+            fail(f"class {code}: {classes[code]} faults listed, the engine counted {engine.get(code)}")
     detected = classes["DT"] + classes["DI"]
     untestable = classes["UU"] + classes["TI"] + classes["BL"] + classes["RE"]
+    spare = classes["SP"]
     patterns = int(engine["patterns"])
     test_cycles = patterns * (longest + CAPTURE_CYCLES)
     print(f"level {level}")
@@ -111,11 +130,19 @@ def main():
     print(f"untestable_tied {classes['TI']}")
     print(f"untestable_blocked {classes['BL']}")
     print(f"untestable_redundant {classes['RE']}")
+    print(f"untestable_spare {spare}")
+    print(f"spare_cells {sum(1 for name in spare_cells if name.startswith(SPARE_PREFIX))}")
+    print(f"spare_clock_buffers {sum(1 for name in spare_cells if not name.startswith(SPARE_PREFIX))}")
     print(f"atpg_untestable {classes['AU']}")
     print(f"undetected {classes['UD']}")
+    # Spare faults are untestable by construction and stay out of the test
+    # coverage. The figures without them compare with netlists that had none.
     print(f"fault_coverage_percent {100.0 * detected / total:.2f}")
-    print(f"test_coverage_percent {100.0 * detected / (total - untestable):.2f}")
-    print(f"capture_test_coverage_percent {100.0 * classes['DT'] / (total - untestable - classes['DI']):.2f}")
+    print(f"fault_coverage_without_spares_percent {100.0 * detected / (total - spare):.2f}")
+    print(f"test_coverage_percent {100.0 * detected / (total - untestable - spare):.2f}")
+    print(f"test_coverage_spares_counted_percent {100.0 * detected / (total - untestable):.2f}")
+    print(f"capture_test_coverage_percent "
+          f"{100.0 * classes['DT'] / (total - untestable - spare - classes['DI']):.2f}")
     print(f"patterns {patterns}")
     print(f"deterministic_complete {engine['deterministic_complete']}")
     print(f"longest_chain {longest}")

@@ -312,6 +312,7 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--box-chains", nargs="*", default=[],
                         help="MODULE=CHAINS_JSON for black boxes whose scan chains the level's chains pass through")
     arguments = parser.parse_args()
@@ -380,9 +381,14 @@ def main():
     instances = {}
     box_pin_net = {}
     for master, name, pins in top["instances"]:
-        if not any(pins.values()):
-            continue
         cell_name = library_cell(master)
+        if not any(pins.values()):
+            # Tap cells have no signal pin. A logic cell with none connected
+            # stops the model here rather than lose its faults.
+            if cell_name is not None and any(d.get("direction") in ("input", "output")
+                                             for d in cells[cell_name]["pins"].values()):
+                fail(f"instance {name}: {master} has no pin connected")
+            continue
         if cell_name is not None:
             cell = cells[cell_name]
             signal_pins = {p: d for p, d in cell["pins"].items() if d.get("direction") in ("input", "output")}
@@ -437,6 +443,79 @@ def main():
                         loads[net].append(("box", name, key))
         else:
             fail(f"instance {name}: {master} is neither a liberty cell nor a black box")
+
+    # Spare cells are found by name and kept out of the model while they stay
+    # spares: every input tied, apart from a flip-flop's clock, and no output
+    # connected. A spare that an ECO has taken into use is modelled as logic.
+    def constant_cell(instance):
+        return instance["kind"] == "comb" and not any(
+            d.get("direction") == "input" for d in instance["cell"]["pins"].values())
+
+    def tie_cell(name):
+        return name in instances and constant_cell(instances[name])
+
+    def tied(net):
+        driver = drivers.get(net)
+        return net in ("1'b0", "1'b1") or (driver is not None and driver[0] == "pin" and tie_cell(driver[1]))
+
+    spares = {}
+    spares_in_use = []
+    for name, instance in instances.items():
+        if not name.startswith(arguments.spare_prefix) or instance["kind"] == "box" or tie_cell(name):
+            continue
+        cell = instance["cell"]
+        clock_pin = cell["ff"]["clocked_on"] if cell["ff"] else None
+        idle = all(
+            (pin not in instance["pins"]) if data.get("direction") == "output"
+            else (pin == clock_pin or tied(instance["pins"][pin]))
+            for pin, data in cell["pins"].items() if data.get("direction") in ("input", "output"))
+        if idle and instance["kind"] in ("comb", "flop"):
+            spares[name] = instance
+        else:
+            spares_in_use.append(name)
+    for name, instance in instances.items():
+        if name.startswith(arguments.spare_prefix) and tie_cell(name):
+            net = next(iter(instance["pins"].values()), None)
+            if net is None or all(load[0] == "pin" and load[1] in spares for load in loads.get(net, [])):
+                spares[name] = instance
+            else:
+                spares_in_use.append(name)
+
+    # Clock buffers that drive only spare flip-flops are there for the spares
+    # alone, so their faults are counted with them.
+    spare_buffers = 0
+    grown = True
+    while grown:
+        grown = False
+        for name, instance in instances.items():
+            if name in spares or instance["kind"] != "comb":
+                continue
+            cell_pins = instance["cell"]["pins"]
+            cell_inputs = [p for p, d in cell_pins.items() if d.get("direction") == "input"]
+            cell_outputs = [p for p, d in cell_pins.items() if d.get("direction") == "output"]
+            if len(cell_inputs) != 1 or any(p not in instance["pins"] for p in cell_outputs):
+                continue
+            if all(loads.get(instance["pins"][p]) and all(load[0] == "pin" and load[1] in spares
+                                                         for load in loads[instance["pins"][p]])
+                   for p in cell_outputs):
+                spares[name] = instance
+                spare_buffers += 1
+                grown = True
+
+    for name, instance in spares.items():
+        del instances[name]
+        for net in instance["pins"].values():
+            if drivers.get(net, (None, None))[1] == name:
+                del drivers[net]
+            if net in loads:
+                loads[net] = [load for load in loads[net] if load[0] != "pin" or load[1] != name]
+    spare_flops = sum(1 for instance in spares.values() if instance["kind"] == "flop")
+    spare_ties = sum(1 for instance in spares.values() if constant_cell(instance))
+    print(f"spares: {len(spares) - spare_buffers} cells named {arguments.spare_prefix}* ({spare_flops} flip-flops, "
+          f"{spare_ties} tie cells) and {spare_buffers} clock buffers that drive only them, out of the model")
+    if spares_in_use:
+        print(f"spares: {len(spares_in_use)} cells named {arguments.spare_prefix}* in use and modelled as logic, "
+              f"first {sorted(spares_in_use)[0]}")
 
     # clock network: flip-flop clocks traced back to the clock port or a gate
     clock_pins = set()
@@ -891,6 +970,10 @@ def main():
             if node is None:
                 fail(f"{label}: pin is not in the model")
             site(node, label, ("sim", "sim"))
+    for name, instance in spares.items():
+        for pin, data in sorted(instance["cell"]["pins"].items()):
+            if data.get("direction") in ("input", "output"):
+                site(-2, f"{name}/{pin}", ("spare", "spare"))
 
     out = arguments.out
     with open(f"{out}/model.txt", "w") as handle:

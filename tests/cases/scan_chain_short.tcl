@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+  if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
 }

@@ -32,6 +32,7 @@ enum Class {
     Tied,
     Blocked,
     Redundant,
+    Spare,
     Unknown,
     Undetected,
 }
@@ -46,6 +47,7 @@ impl Class {
             Class::Tied => "TI",
             Class::Blocked => "BL",
             Class::Redundant => "RE",
+            Class::Spare => "SP",
             Class::Unknown => "AU",
         }
     }
@@ -150,6 +152,7 @@ fn read_model(path: &str) -> (Circuit, Vec<Fault>) {
                     "sim" => Class::Pending,
                     "di" => Class::Implied,
                     "unused" => Class::Unused,
+                    "spare" => Class::Spare,
                     _ => bad("bad fault class"),
                 };
                 let sa0 = class(fields.next().unwrap_or(""));
@@ -834,7 +837,7 @@ fn main() {
     }
     let mut summary = BufWriter::new(File::create(format!("{out}/engine.txt")).unwrap());
     writeln!(summary, "faults {}", faults.len()).unwrap();
-    for code in ["DT", "DI", "UU", "TI", "BL", "RE", "AU", "UD"] {
+    for code in ["DT", "DI", "UU", "TI", "BL", "RE", "SP", "AU", "UD"] {
         writeln!(summary, "{code} {}", counts.get(code).copied().unwrap_or(0)).unwrap();
     }
     writeln!(summary, "patterns {}", patterns.len()).unwrap();
