@@ -512,7 +512,8 @@ and SP are left out of the test coverage. AU counts against it.
 A cell named ``spare_`` is kept out of the capture model and its faults are
 classed SP while every input other than a flip-flop's clock is tied and no
 output is connected. The tie cell of a cluster is a spare while it drives only
-spare cells. A spare cell that an ECO has taken into use is modelled as logic
+spare cells, and so is a clock buffer that drives only spare flip-flops, which
+the tree builder adds for a cluster away from the logic. A spare cell that an ECO has taken into use is modelled as logic
 again, and a spare flip-flop taken into use then fails the chain trace,
 because it is on no chain. The summary gives the fault coverage with the SP
 faults (``fault_coverage_percent``) and without them
