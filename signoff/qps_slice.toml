@@ -1,10 +1,14 @@
 include = "signoff/qps_slice.limits.toml"
 design = "designs/qps_slice.json"
 
+# the release's layout, or a metal-only variant of it (-D layout=qps_slice_eco)
+[vars]
+layout = "qps_slice"
+
 [files]
 synth = "build/qps_slice/1_synth.v"
-odb = "build/qps_slice/6_final.odb"
-gds = "build/qps_slice/6_final.gds"
+odb = "build/$layout/6_final.odb"
+gds = "build/$layout/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -199,3 +199,31 @@ slice-check-cases: $(SLICE)/3_3_place.odb
 		echo "check_floorplan passed the misplaced case"; exit 1; fi
 	grep MISS $(SLICE)/cases/floorplan_misplaced.log
 
+# metal-only ECO on the final slice
+# The edits use spare cells only, and the variant is written beside the
+# release's database, never over it.
+SLICE_ECO := $(BUILD)/qps_slice_eco
+SLICE_ECO_EDITS ?= tests/cases/eco_hold_buffer.eco
+SLICE_ECO_THREADS := 4
+
+.PHONY: slice-eco-metal
+slice-eco-metal: $(SLICE_ECO)/6_final.gds
+
+$(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.def $(SLICE_ECO)/6_final.v &: $(SLICE)/6_final.odb \
+		$(call slice_stamps,$(SLICE_ECO_EDITS) flow/common/metal_eco.tcl flow/slice/settings.tcl)
+	mkdir -p $(SLICE_ECO)/logs
+	ECO_SETTINGS=flow/slice/settings.tcl ECO_START=$(SLICE)/6_final.odb ECO_EDITS=$(SLICE_ECO_EDITS) ECO_OUT=$(SLICE_ECO) \
+		/usr/bin/time -f "eco_metal %e s %M kB" -a -o $(SLICE_ECO)/logs/times.txt \
+		openroad -no_init -threads $(SLICE_ECO_THREADS) -exit flow/common/metal_eco.tcl > $(SLICE_ECO)/logs/eco_metal.log 2>&1 \
+		|| { tail -20 $(SLICE_ECO)/logs/eco_metal.log; exit 1; }
+	grep '^eco:' $(SLICE_ECO)/logs/eco_metal.log
+
+$(SLICE_ECO)/6_final.gds: $(SLICE_ECO)/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(SLICE_ECO)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_ECO)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' /usr/bin/time -f "eco_gds %e s %M kB" -a -o $(SLICE_ECO)/logs/times.txt \
+		klayout -zz -rd design_name=qps_slice -rd in_def=$< -rd in_files="$(SLICE_CELL_GDS)" \
+		-rd seal_file="" -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(SLICE_ECO)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(SLICE_ECO)/logs/eco_gds.log 2>&1 \
+		|| { tail -20 $(SLICE_ECO)/logs/eco_gds.log; exit 1; }
+	mv $(@:.gds=.partial.gds) $@
