@@ -429,11 +429,11 @@ logic and on the chain's path round the L's corner:
      - One in the channel between slices 1 and 2 and one between slices 2
        and 3, at mid height.
 
-Every top cell but the tie cells must lie within 45 um of a cluster. The
+Every top cell that carries logic must lie within 45 um of a cluster. The
 T1 grid's pitch of 38.3 x 43.5 um leaves up to 41 um from a grid point to the
-corner of its square, and the margin allows for the cells that repair adds.
-Tie cells hold constants such as the slices' ``module_id`` straps, which no fix
-would change.
+corner of its square. Tie cells, which hold constants such as the slices'
+``module_id`` straps, and the buffers that the flow adds (clock tree, skew
+trims, port, repair and hold buffers) are not counted.
 
 Count
 ~~~~~
@@ -446,16 +446,23 @@ Held cells
 ~~~~~~~~~~
 
 Every input but the flip-flop's clock is tied low by the cluster's one tie
-cell, which drives the cluster's 26 inputs, about 16 fF with the wire against
-its 46 fF limit. Outputs are left open. The gates, the tie cell and the tie
+cell, which drives the cluster's 26 inputs, at most 27 fF with the wire
+(extracted, at SS) against its 46 fF limit. Outputs are left open. The gates, the tie cell and the tie
 net are marked ``dont_touch`` when they are placed, so that no repair resizes,
 buffers or removes them. The tree builder stops on a flip-flop marked
 ``dont_touch`` (ODB-0370), so the spare flip-flops are marked once the clock
 tree is built.
 
-Each spare flip-flop's clock pin is on the clock net before the tree is built,
-so it hangs on its nearest clock leaf, and an ECO that uses it needs no new
-clock wire. It is on no scan chain. A chain through it would give the tester
+In the slice each spare flip-flop's clock pin is on the clock net before the
+tree is built, so it hangs on its nearest clock leaf, and an ECO that uses it
+needs no new clock wire. At the top the clusters in the channels lie far from
+any register, and a first build with their flip-flops on the clock net moved
+the registers' mean clock arrival at SS from 461 to 707 ps, with port
+registers up to 222 ps off it. The top's spare flip-flops therefore leave the
+clock net while the tree is built. Afterwards one that lies within 30 um of a
+leaf buffer joins that leaf (12 of 19), and the others have their clock tied
+low with their other inputs, so an ECO that uses one of those must also run
+a clock wire to a leaf. A spare flip-flop is on no scan chain. A chain through it would give the tester
 a bit that holds nothing, and an ECO that used it would have to stitch the
 chain again. The scan shift check counts the spare flip-flops by name apart
 from the chains, and the chain lengths in the scan section are those without

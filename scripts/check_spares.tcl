@@ -281,7 +281,9 @@ proc reach_text {distance at} {
 
 # reach from the logic cells
 # Tie cells hold constants such as the slices' module_id straps, which no
-# fix would change, so they are left out.
+# fix would change, and the buffers that the physical flow adds (clock tree,
+# skew trims, port, repair and hold buffers) carry no logic of their own, so
+# they are left out.
 set cell_reach -1.0
 set cell_at {}
 set cell_distances {}
@@ -289,7 +291,9 @@ if {[llength $centres]} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)} [$master getName]] ||
-        [string match ${spare_prefix}* [$inst getName]] || ![$inst isPlaced]} {
+        [string match ${spare_prefix}* [$inst getName]] || ![$inst isPlaced] ||
+        [regexp {^(clkbuf|clkskew|clkload|delaybuf|wire|max_length|load_slew|split|rebuffer|hold|input|output)\d*_?} \
+          [lindex [split [$inst getName] /] end]]} {
       continue
     }
     set box [$inst getBBox]
@@ -365,6 +369,7 @@ set tied 0
 set untied {}
 set clocks 0
 set clocked 0
+set clocks_tied 0
 set unclocked {}
 dict for {name inst} $spares {
   if {[[$inst getMaster] getName] eq $spare_tie} {
@@ -391,7 +396,10 @@ dict for {name inst} $spares {
         }
         incr drivers [llength [$net getBTerms]]
       }
-      if {$tree} {
+      if {$tree && $level eq "qps_top" && $net_name eq $tie_name} {
+        set ok 1
+        incr clocks_tied
+      } elseif {$tree} {
         set ok [expr {$drivers == 1 && $driver ne "" && [regexp {^BUFx} [$driver getName]]}]
       } else {
         set ok [expr {$net eq $clock_net}]
@@ -412,8 +420,12 @@ dict for {name inst} $spares {
   }
 }
 row "inputs on own tie net" "all" "$tied of $inputs[first $untied]" [expr {$inputs > 0 && $tied == $inputs}] $untied
-set rule [expr {$tree ? "on a BUFx leaf" : "on port clk (no tree)"}]
-row "flip-flop clocks" $rule "$clocked of $clocks[first $unclocked]" [expr {$clocks > 0 && $clocked == $clocks}] $unclocked
+set rule [expr {$tree ? ($level eq "qps_top" ? "on a BUFx leaf or own tie" : "on a BUFx leaf") : "on port clk (no tree)"}]
+set measured "$clocked of $clocks"
+if {$clocks_tied > 0} {
+  append measured " ($clocks_tied tied low)"
+}
+row "flip-flop clocks" $rule "$measured[first $unclocked]" [expr {$clocks > 0 && $clocked == $clocks}] $unclocked
 
 # tie nets
 set ties 0

@@ -31,6 +31,25 @@ foreach iterm $macro_pins {
 }
 puts "cts: [llength $macro_pins] register file clock pins set aside"
 
+# spare flip-flops
+# Built with the spares in the channels, the tree reached them by long
+# buffered wires and moved the registers' mean arrival at SS from 461 to
+# 707 ps, with port registers up to 222 ps off it. Their clock pins leave the
+# net for the build. Afterwards a spare within spare_reach of a leaf buffer
+# joins that leaf, and the others have their clock tied low with their other
+# inputs: a leaf 133 um away gave its spare a 552 ps clock edge.
+set spare_reach 30.0
+set spare_clocks {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match spare_* [[$iterm getInst] getName]]} {
+    lappend spare_clocks $iterm
+  }
+}
+foreach iterm $spare_clocks {
+  $iterm disconnect
+}
+puts "cts: [llength $spare_clocks] spare flip-flop clock pins set aside"
+
 # tree
 # The slices stay on the net. The builder reads each one's insertion delay
 # from its Liberty view and clocks its pin that much ahead of the top's
@@ -43,7 +62,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
 # leaf nets of the register tree
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+  if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set net [[$inst findITerm CLK] getNet]
     if {[lsearch -exact $leaves $net] < 0} {
       lappend leaves $net
@@ -102,6 +121,35 @@ dict for {macro pins} $macros {
 }
 global_connect
 
+foreach iterm $spare_clocks {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [[$driver getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  set name [[$iterm getInst] getName]
+  if {$best_distance <= $spare_reach * $dbu} {
+    $iterm connect $best
+    puts [format "cts: %s on %s, %.1f um from its buffer" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+  } else {
+    set tie [$block findNet [regsub {_sdff_0$} $name _lo]]
+    $tie setDoNotTouch 0
+    $iterm connect $tie
+    $tie setDoNotTouch 1
+    puts [format "cts: %s clock tied low, %.1f um from the nearest leaf" $name [expr {$best_distance / double($dbu)}]]
+  }
+}
+
 # skew trim
 # The builder's tree leaves the far end of the L early: the egress in the
 # right arm came out 30 ps before the mean of the registers and parts of the
@@ -155,7 +203,7 @@ for {set round 0} {$round < 8} {incr round} {
   set leaves {}
   foreach pin [sta::all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
       continue
     }
     set time [slow_arrival $pin]

@@ -74,7 +74,8 @@ set slowest_slew 0.0
 set slowest_pin ""
 set clock_pins {}
 foreach pin [sta::all_registers -clock_pins] {
-  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
     continue
   }
   lappend clock_pins $pin
