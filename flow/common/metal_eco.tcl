@@ -200,6 +200,17 @@ puts [format "eco: %d nets held, %d shapes within (%.1f, %.1f) to (%.1f, %.1f) u
   [llength $held] [llength $obstructions] [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
   [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
 
+# The router rewrites the wiring of every net that it reads, and would drop
+# the held nets' wires, so they leave their nets while it runs.
+set detached {}
+foreach net $held {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    lappend detached $net $wire
+  }
+}
+
 global_route -verbose
 detailed_route -no_pin_access -droute_end_iter 64 -verbose 1 -output_drc $out/route_drc.rpt -output_maze $out/maze.log
 
@@ -208,6 +219,12 @@ foreach obstruction $obstructions {
 }
 foreach net $held {
   $net clearSpecial
+}
+foreach {net wire} $detached {
+  if {[$net getWire] ne "NULL"} {
+    error "eco: the router wired held net [$net getName]"
+  }
+  $wire attach $net
 }
 if {[check_antennas -report_file $out/antennas.rpt] > 0} {
   error "eco: antenna violations after routing, see $out/antennas.rpt"
