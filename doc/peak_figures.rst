@@ -1,4 +1,4 @@
-.. written by scripts/peak_report.py from the sign-off reports of commit 9afa5ac
+.. written by scripts/peak_report.py from the sign-off reports of commit 381dba5
 
 .. list-table::
    :header-rows: 1
@@ -11,9 +11,9 @@
    * - throughput in the steady window before it
      - 1000 chunks per 1,000 cycles
    * - activity annotated, top
-     - 100 % (at least 95), of 35294 pins
+     - 100 % (at least 95), of 35956 pins
    * - activity annotated, slice
-     - 100 % (at least 95), of 130086 pins
+     - 100 % (at least 95), of 131396 pins
 
 .. list-table::
    :header-rows: 1
@@ -28,21 +28,21 @@
      - 27.69
      - 138.05
    * - clock network
-     - 5.00
-     - 2.84
-     - 22.82
+     - 5.05
+     - 2.95
+     - 23.17
    * - registers
-     - 8.08
-     - 2.99
-     - 35.29
+     - 8.13
+     - 3.02
+     - 35.56
    * - logic
      - 8.30
-     - 4.98
-     - 38.20
+     - 4.97
+     - 38.16
    * - total
-     - 48.96
-     - 38.51
-     - 234.37
+     - 49.07
+     - 38.64
+     - 234.93
 
 .. list-table::
    :header-rows: 1
@@ -52,11 +52,11 @@
      - one slice
      - qps_top with four slices
    * - their Liberty view (5.52 mW each)
-     - 48.96 mW
-     - 234.37 mW
+     - 49.07 mW
+     - 234.93 mW
    * - the specification's 3 mW each
-     - 36.37 mW
-     - 171.32 mW
+     - 36.49 mW
+     - 171.89 mW
 
 .. list-table::
    :header-rows: 1
@@ -70,13 +70,13 @@
      - limit 3%
    * - ``VDD``
      - 0.41% (2.84 mV)
-     - 1.33% (9.34 mV)
+     - 1.34% (9.36 mV)
      - 1.74%
      - 2.18%
      - met
    * - ``VSS``
      - 0.38% (2.69 mV)
-     - 1.58% (11.10 mV)
-     - 1.97%
-     - 2.46%
+     - 1.59% (11.20 mV)
+     - 1.98%
+     - 2.47%
      - met

@@ -267,6 +267,31 @@ diagnosis and the fix of each run.
      - 0
      - cells 1,524.4 um2, SIGNOFF PASS, figures of 1.0, whole build 2 h 21 min
 
+   * - ``spares_01_development``, slice
+     - spares, ``signoff run -j 8 --record``
+     - +0.021 ps
+     - 0
+     - +3.9 ps
+     - 0
+     - 0
+     - cells 6,353.7 um2, 56.6%, SIGNOFF PASS
+   * - ``spares_01_development``, top
+     - spares, ``signoff run -j 10 --record``
+     - +33.2 ps
+     - 0
+     - +18.0 ps
+     - 0
+     - 0
+     - cells 1,557.9 um2, SIGNOFF PASS
+   * - ``eco_01_rehearsal``
+     - metal-only ECO of the slice, ``signoff run --only logic,timing,layout,decks``
+     - +0.019 ps
+     - 0
+     - +4.1 ps
+     - not run
+     - 0
+     - 0 cells added, 3 nets rerouted, SIGNOFF PARTIAL with no failure
+
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock
 insertion of 232 ps at SS. The rows of ``top_08_final_views`` read

@@ -19,16 +19,16 @@ qps_top,bench_chunks_per_kcycle,1000
 qps_top,bench_cycles,5304
 qps_top,bench_peak_end_ns,4358
 qps_top,bench_peak_start_ns,2358
-qps_top,cell_area_um2,1524.4
+qps_top,cell_area_um2,1557.9
 qps_top,core_area_um2,113849
 qps_top,die_area_um2,115276
 qps_top,excepted_endpoints,4
 qps_top,exceptions,6
-qps_top,hold_slack_ns,0.004301
+qps_top,hold_slack_ns,0.017955
 qps_top,max_delays_ns,1
 qps_top,period_ns,1
-qps_top,power_mw,234.369
-qps_top,setup_slack_ns,0.039484
+qps_top,power_mw,234.935
+qps_top,setup_slack_ns,0.033223
 qps_top,synth_cells,5911
 qps_top,timed_endpoints,10444
-qps_top,wire_length_um,199744
+qps_top,wire_length_um,201431

@@ -79,6 +79,39 @@ slice alone, so the build scales to about 4 h 27 min there, within the 5-hour ai
 the scale comes from detailed routing, 60% of the build, and the rest may
 scale differently (`runs/signoff_04_release.rst`).
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds spare cells to both levels and a metal-only ECO stage that
+uses them. The plan is in `doc/plan.rst` (Spare cells): clusters of 12
+low-Vt spares (NAND2, NOR2, inverters, a buffer, AOI21, OAI21, AOI22, XOR2
+and a scan flip-flop) and one tie cell, 48 in the slice on an 8 x 7 grid and
+19 at the top where its logic is and along the chain round the L's corner.
+They are inserted after global placement, locked and held `dont_touch`, and
+`make spares-check` holds both final databases to the plan. The spare
+flip-flops are on no chain; in the slice they hang on clock leaves, and at
+the top 12 do and 7, far from any leaf, have their clock tied low.
+
+A development build of both levels with the spares signed off with
+`--record` (`runs/spares_01_development.rst`), and `runs/signoff.csv` holds
+its figures: slice SIGNOFF PASS with setup +0.021 ps, hold +3.9 ps,
+6,353.7 um2 and 49.08 mW (1.0.1: +4.4 ps, +1.1 ps, 6,282.0 um2, 48.96 mW);
+top SIGNOFF PASS with setup +33.2 ps, hold +18.0 ps, 1,557.9 um2 and
+234.9 mW (1.0.1: +39.5 ps, +4.3 ps, 1,524.4 um2, 234.4 mW). Every own check
+passed on that build. The spares are 1.65% of the slice's cells (576 of
+34,820) and 2.0% of the top's (228 of 11,379), tie cells aside.
+
+`make slice-eco-metal` applies an edit file of spare connections to the
+final slice without adding, removing, moving or resizing a cell, routes only
+the touched nets and writes a variant beside the release's database. Its
+rehearsal put a spare buffer into the slice's worst hold path: 0 cells
+added, 3 nets rerouted, the path's hold from +3.9 to +26.3 ps, and every
+check of the groups logic, timing, layout and decks passed, `[frozen]`
+among them (`runs/eco_01_rehearsal.rst`).
+
+Release 1.1 is not yet built: one `make signoff` from a fresh clone of the
+named commit, both levels under `--release`, is still to run. Release 1.0.1
+stays buildable from commit `9afa5ac`.
+
 ## Targets and results
 
 Figures are those of the clean build (commit `e3fafcd`) unless a row names
@@ -116,6 +149,10 @@ None stands in `signoff/pending`. Known limits, each written down where it
 applies:
 
 - The slice's hold margin is +1.1 ps at FF in its own run (+5.6 ps flat).
+  With the spares (development build of 1.1) it is +3.9 ps, and the slice's
+  setup margin is +0.021 ps, flat setup 0.0 ps.
+- Release 1.1 has had no release build; the figures with spares come from a
+  development build of stages run one by one.
 - A Liberty arc has one table, so the slow views keep the late
   clock-to-output and the fast views the early one. Hold at SS at the top
   and across the top's outputs is therefore judged by sign-off and flat
@@ -181,6 +218,8 @@ SIGNOFF PASS signs a level off. `make model` also needs Debian's `rumur`.
 | `make slice-gds`, `make top-gds` | a level through routing to GDS |
 | `make signoff` | every level from a clean checkout to GDS, both `signoff` runs with `--release` (the release bars, figures compared with `runs/signoff.csv`), the project's own checks, the peak-workload tables, the IR maps, the hand-off views and their checks, the stuck-at ATPG and the layout pictures (`scripts/signoff_build`); each step is timed with its threads into `build/signoff/times.txt`, and the whole build into `build/signoff/build_time.txt` |
 | `make views` | the hand-off views of both levels from their final products, into `build/<level>/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode (`make views-check`, `make model-check` read and check them) |
+| `make spares-check` | the spare cells of both final databases against the plan: count by type, reach, tied inputs, open outputs, and places and masters unchanged since the spare stage (part of `make signoff`; its bad case is in `make checks-cases`) |
+| `make slice-eco-metal [SLICE_ECO_EDITS=FILE]` | a metal-only ECO of the final slice from an edit file of spare connections (default `tests/cases/eco_hold_buffer.eco`), into `build/qps_slice_eco/`; judged by `signoff run signoff/qps_slice_eco.toml -D layout=qps_slice_eco` |
 | `make lead-cycle-bench`, `make lead-cycle-case` | the lead-cycle assertions on the RTL, and their bad cases |
 | `make atpg` | stuck-at ATPG of both levels' final netlists and the slice's pattern simulation through its chains; builds its engine into `build/tools` with cargo when missing (outside CI) |
 | `make atpg-top-sim` | three of the top's patterns through the chains of the top and its slices, and the same with one expected bit inverted, which must fail (outside `make signoff`; 2 h 3 min for three patterns with the flipped-bit case beside them, and 38 min for one, `runs/signoff_03_build_time.rst`) |
