@@ -13,7 +13,7 @@ set spare_cluster {
   xor2 XOR2x1_ASAP7_75t_L 1
   sdff SDFHx1_ASAP7_75t_L 1
 }
-# One tie cell a cluster holds every input low: 26 inputs, about 16 fF with
+# One tie cell a cluster holds every input low: 26 inputs, at most 27 fF with
 # the wire, against its 46 fF limit. The flip-flop's clock pin is on the
 # clock net and is the only input not tied.
 set spare_tie TIELOx1_ASAP7_75t_L
