@@ -179,6 +179,7 @@ proc next_hop {net out_port} {
 
 set flops {}
 set clock_gates 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} {
@@ -186,6 +187,8 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {^ICG} [$master getName]]} {
     incr clock_gates
+  } elseif {[regexp {^SDFH} [$master getName]] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
   } elseif {[regexp {^SDFH} [$master getName]]} {
     dict set flops $inst 0
   } else {
@@ -232,6 +235,7 @@ if {[llength $lengths] == $scan_chains} {
   result [expr {$spread <= 1}] "chain lengths within one flip-flop of each other (spread $spread)"
 }
 puts "      $clock_gates clock gates, on no chain"
+puts "      $spare_flops spare flip-flops, on no chain"
 
 # routing layers
 # The flow's settings and every shape in the database stay on M1 to M6.
