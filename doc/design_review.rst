@@ -142,8 +142,8 @@ fixed in the plan, and no requirement was eased. Bench runs are plusargs of
      - A flush emptied the held stores of its stream, so depending on stall
        timing a finished footer and a setup chunk held in a store were lost.
      - high
-     - A flush stays in order and empties nothing. Each aggregator clears its
-       state for the stream as the flush passes it.
+     - A flush stays in order and empties nothing. Each aggregator with
+       ``agg_en`` set clears its state for the stream as the flush passes it.
      - ``+test=flush_held``
    * - S2
      - Each stream stalled by the writer took an eighth of the bandwidth

@@ -236,6 +236,8 @@ metadata alone.
      - Valid low, or type empty with last, end and flush all low.
    * - payload
      - Type data, header 0, end 0.
+   * - filtered last
+     - Type empty, last 1, end 0, flush 0.
    * - header
      - Type data, header 1.
    * - footer
@@ -250,9 +252,9 @@ metadata alone.
 Any unit may overwrite a free chunk, and a free chunk is never sent at
 ``m_axis``. A chunk with last, end or flush high is never free. Only payload
 chunks are changed by the filter and the sort and counted by the aggregator.
-Headers, footers, closing chunks, flushes and setup chunks pass every unit
-unchanged, except that an aggregator turns a closing chunk into its footer and
-a slice consumes the setup chunks addressed to it.
+Filtered last chunks, headers, footers, closing chunks, flushes and setup
+chunks pass every unit unchanged, except that an aggregator turns a closing
+chunk into its footer and a slice consumes the setup chunks addressed to it.
 
 The 256 data bits of a payload chunk hold eight 32-bit unsigned fields. Field
 *f* is ``data[32*f+31 : 32*f]``.
@@ -541,9 +543,10 @@ uses the new value. The plan numbers the stages.
      - 0xFFFFFFFF
      - 2 (filter compare)
 
-Here *f* runs from 0 to 7. CTRL bits not listed are ignored. The registers can
-only be written and have no read path. A stream that is not enabled for a unit
-passes that unit unchanged with the same latency.
+Here *f* runs from 0 to 7. Bits that the table does not list are ignored in
+every register. The registers can only be written and have no read path. A
+stream that is not enabled for a unit passes that unit unchanged with the same
+latency.
 
 Filter
 ~~~~~~
@@ -590,9 +593,10 @@ or PENDING), a 32-bit count, a 64-bit sum, a 32-bit minimum and maximum and a
    * - any other
      - No change.
 
-While ``agg_en`` is 0 for a stream, the aggregator neither updates its state
-nor writes a footer for it. The footer keeps the stream and chunk ID of the
-closing chunk, with type data, end 1, last 1, flush 0, header 0 and error 0.
+While ``agg_en`` is 0 for a stream, the aggregator neither updates its state,
+on a flush either, nor writes a footer for it. The footer keeps the stream and
+chunk ID of the closing chunk, with type data, end 1, last 1, flush 0, header 0
+and error 0.
 
 .. list-table::
    :header-rows: 1
@@ -672,18 +676,19 @@ the ``dn_stall`` input register of slice 3 with no register in the top.
 
 Reset is the one exception. ``dma_stall`` is high during reset, and the DMA
 engine may send on any stream from the first accepted cycle after reset (see
-Reset), because every queue is then empty.
+Reset), because every queue is then empty. From that cycle on, the rule counts
+the reset value of ``dma_stall`` as low.
 
 Ingress queue and dma_stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ingress queue holds 16 chunks of each stream. The ingress keeps a count for
 each stream of the chunks whose metadata it has registered and that the
-dispatcher has not yet read from the queue. A chunk that is discarded leaves
-the count when it is discarded. ``dma_stall[s]`` is set while the count of *s*
-is 10 or more. An RTL assertion fails if a queue holds more than 16 chunks. A
-chunk can be chosen by the dispatcher only after it has been written to the
-queue, so a read never meets the write of the same entry.
+dispatcher has not yet read from the queue. A discarded chunk never enters the
+count. ``dma_stall[s]`` is set while the count of *s* is 10 or more. An RTL
+assertion fails if a queue holds more than 16 chunks. A chunk can be chosen by
+the dispatcher only after it has been written to the queue, so a read never
+meets the write of the same entry.
 
 Stall store
 ~~~~~~~~~~~
@@ -829,9 +834,10 @@ The order across streams is free, and a testbench must not check it.
      - Reset wins.
    * - Flush and held chunks of its stream
      - The flush is captured behind them and leaves after them. It empties
-       no store, so a held footer, setup chunk or header is kept. Aggregator
-       state is cleared as the flush passes each aggregate stage, after every
-       older chunk of the stream has passed it.
+       no store, so a held footer, setup chunk or header is kept. Each
+       aggregator with ``agg_en`` set clears its state as the flush passes
+       its aggregate stage, after every older chunk of the stream has passed
+       it.
    * - Two aggregators on one stream
      - Each takes the first empty closing chunk after its payload. The earlier
        slice's footer leaves first.
@@ -839,7 +845,8 @@ The order across streams is free, and a testbench must not check it.
      - The slice that finds none drops its footer at the next header. The
        next command is not affected.
    * - Flush before the closing chunk of a command
-     - No footer is written. Any closing chunk that follows leaves unchanged.
+     - No footer is written if ``agg_en`` was set when the flush passed, and
+       any closing chunk that follows then leaves unchanged.
    * - Reset in mid-traffic
      - Every chunk in flight is discarded and every register returns to its
        reset value, with the timing given under Reset.

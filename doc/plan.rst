@@ -231,14 +231,15 @@ four more. R = 4 + 2 + 8 = 14, which leaves two of the 16 entries spare.
 one chunk therefore also stops the upstream sender and gets a free turn from
 the dispatcher, so no held chunk waits behind a full chain.
 
-The ingress queue holds 16 chunks per stream. The count that drives
-``dma_stall`` is updated from the registered metadata, and ``dma_stall`` is
-loaded from the count, so two registers lie between the ``s_axis`` pins and the
-stall. If the chunk that brings the count of *s* to the threshold T is on the
-pins in cycle *m*, the count shows T in cycle *m* + 2 and ``dma_stall[s]`` is
-high from cycle *m* + 3. The chunks of cycles *m* + 1 and *m* + 2 are sent
-before the stall rises, and the stall rule lets the DMA engine send four more,
-in cycles *m* + 3 to *m* + 6. So T + 2 + 4 <= 16, which gives T = 10.
+The ingress queue holds 16 chunks per stream. The count is updated from the
+registered metadata, and ``dma_stall`` is loaded from the next value of the
+count at the same edge as the count. The port register and ``dma_stall`` are
+therefore the two registers between the ``s_axis`` pins and the stall. If the
+chunk that brings the count of *s* to the threshold T is on the pins in cycle
+*m*, the count shows T and ``dma_stall[s]`` is high from cycle *m* + 2. The
+chunk of cycle *m* + 1 is sent before the stall rises, and the stall rule lets
+the DMA engine send four more, in cycles *m* + 2 to *m* + 5. So T + 1 + 4 <= 16,
+and T = 10 leaves one entry spare.
 
 On the egress hop ``wr_stall`` enters slice 3's ``dn_stall`` input register
 directly, and slice 3 and the egress together stop a stream within the 4 cycles
