@@ -45,7 +45,7 @@
       "+test=setup_midtraffic",
       "+test=filter_last",
       "+test=two_agg",
-      "+test=wr_stall_short",
+      "+test=wr_stall_short+stall_release",
       "+test=wr_stall_long",
       "+test=dma_backpressure",
       "+test=length_errors",

@@ -2,11 +2,18 @@
 LEAD_CYCLE := $(BUILD)/checks/lead_cycle
 LEAD_CASES := free_test_late:lead_free_test stream_decode_late:lead_stream_decode stall_lookup_late:lead_stall_lookup
 
-.PHONY: lead-cycle-bench lead-cycle-case lead-cycle-slack
+.PHONY: lead-cycle-bench lead-cycle-case lead-cycle-slack stall-periodic-bench
 
 # every bench run on the RTL with the lead-cycle assertions built in
 lead-cycle-bench:
 	tests/cases/lead_cycle/run_bench $(LEAD_CYCLE)/bench rtl
+
+# The writer stalls stream 2 one cycle in every P for P from 4 to 24. At
+# 150,000 cycles the run is too long for the sign-off bench, whose runs are
+# repeated on netlists and mutants, so it runs here on the RTL.
+stall-periodic-bench:
+	tests/cases/lead_cycle/run_bench $(LEAD_CYCLE)/periodic rtl wr_stall_periodic
+	grep '^period' $(LEAD_CYCLE)/periodic/wr_stall_periodic.log
 
 # Each case delays one result by a cycle in a copy of the RTL, and must stop
 # the run on its own assertion.

@@ -1254,28 +1254,212 @@ module qps_tb;
       settle();
     endtask
 
+    // short commands on every stream in the mask, so the DMA engine always has a chunk to send
+    function void keep_busy(logic [7:0] streams);
+      for (int s = 0; s < STREAMS; s++) begin
+        if (streams[s] && dma_queue[s].size() < 16) command(s, $urandom_range(8), 1);
+      end
+    endfunction
+
+    task periodic_step(int period);
+      keep_busy(8'hFF);
+      wr_stall = '0;
+      wr_stall[2] = (cycle + 1) % period == 0;
+      step();
+    endtask
+
+    // The window loops collect cycles in queues and count them afterwards. Verilator 5.046 can
+    // lose a variable written in a loop that also calls a task, and read the value from before it.
+    task test_wr_stall_periodic();
+      // A fair share is an eighth of the window (750 chunks). The wait limit is
+      // about 1.7 times the longest wait seen over all periods (75 cycles).
+      localparam int WAIT_BOUND = 128;
+      localparam int MIN_COUNT = 600;
+      int lead_in = 1000;
+      int window = 6000;
+      int long_waits [$];
+      int low_counts [$];
+      string periods;
+
+      cycle_limit = 200000;
+      for (int period = 4; period <= 24; period++) begin
+        longint chunk_cycles [$];
+        longint first_cycle;
+        longint previous;
+        longint longest;
+        longint out_before;
+
+        repeat (lead_in) periodic_step(period);
+
+        // window
+        chunk_cycles.delete();
+        first_cycle = cycle + 1;
+        out_before = out_count;
+        repeat (window) begin
+          longint seen;
+          seen = stream_out[2];
+          periodic_step(period);
+          if (stream_out[2] != seen) chunk_cycles.push_back(cycle);
+        end
+        wr_stall = '0;
+
+        // longest wait, with the window's ends counted as chunks
+        previous = first_cycle - 1;
+        longest = 0;
+        foreach (chunk_cycles[i]) begin
+          if (chunk_cycles[i] - previous - 1 > longest) longest = chunk_cycles[i] - previous - 1;
+          previous = chunk_cycles[i];
+        end
+        if (first_cycle + window - 1 - previous > longest) longest = first_cycle + window - 1 - previous;
+
+        $display("period %0d: stream 2 sent %0d chunks, longest wait %0d cycles, m_axis idle %0d cycles", period,
+                 chunk_cycles.size(), longest, window - (out_count - out_before));
+        if (longest > WAIT_BOUND) long_waits.push_back(period);
+        if (chunk_cycles.size() < MIN_COUNT) low_counts.push_back(period);
+        drain();
+      end
+
+      if (long_waits.size() > 0) begin
+        periods = "";
+        foreach (long_waits[i]) periods = {periods, $sformatf(" %0d", long_waits[i])};
+        fail($sformatf("stream 2 waited over %0d cycles with periods%s", WAIT_BOUND, periods));
+      end
+      if (low_counts.size() > 0) begin
+        periods = "";
+        foreach (low_counts[i]) periods = {periods, $sformatf(" %0d", low_counts[i])};
+        fail($sformatf("stream 2 sent under %0d chunks with periods%s", MIN_COUNT, periods));
+      end
+      settle();
+    endtask
+
+    task test_stall_release();
+      int s = 5;
+      int window = 2000;
+      int period = 100;
+      longint fall;
+      longint start;
+      longint first;
+      longint idle_cycles [$];
+      int idle_after [];
+      string places;
+
+      // held at the writer before any chunk of the stream is sent
+      wr_stall[s] = 1'b1;
+      step(40);
+      start = stream_out[s];
+      command(s, 5, 1);
+      step(60);
+      require(dma_queue[s].size() == 0, "command of the held stream sent to s_axis");
+      if (stream_out[s] != start) fail($sformatf("stream %0d left at m_axis while wr_stall was high", s));
+
+      // up_stall follows dn_stall_r and the store alone, so the release climbs the chain two
+      // cycles per slice. up_stall of slice 0 is low from n + 8, the dispatcher's first slot
+      // is n + 12, and a chunk takes 42 cycles from there to m_axis.
+      wr_stall[s] = 1'b0;
+      fall = cycle + 1;
+      start = stream_out[s];
+      while (stream_out[s] == start && cycle < fall + 300) step();
+      if (stream_out[s] == start) begin
+        fail($sformatf("stream %0d: nothing at m_axis 300 cycles after wr_stall fell in cycle %0d", s, fall));
+      end else begin
+        first = last_out_cycle[s];
+        $display("stream %0d: wr_stall fell in cycle %0d, first chunk at m_axis in cycle %0d (n + %0d)", s, fall,
+                 first, first - fall);
+        if (first - fall != 54) fail($sformatf("stream %0d: first chunk at n + %0d, not n + 54", s, first - fall));
+      end
+      drain();
+
+      // seven streams at full rate, a one-cycle stall on the idle stream every 100 cycles
+      repeat (300) begin
+        keep_busy(~(8'd1 << s));
+        step();
+      end
+      idle_cycles.delete();
+      start = cycle + 1;
+      for (int i = 0; i < window; i++) begin
+        longint total;
+        keep_busy(~(8'd1 << s));
+        wr_stall[s] = i % period == 0;
+        total = out_count;
+        step();
+        if (out_count == total) idle_cycles.push_back(cycle);
+      end
+      wr_stall[s] = 1'b0;
+
+      idle_after = new[period];
+      foreach (idle_cycles[i]) idle_after[(idle_cycles[i] - start) % period]++;
+      places = "";
+      foreach (idle_after[k]) begin
+        if (idle_after[k] > 0) places = {places, $sformatf(" n+%0d:%0d", k, idle_after[k])};
+      end
+      $display("stream %0d stalled one cycle in %0d from cycle %0d: m_axis idle %0d of %0d cycles, at%s", s, period,
+               start, idle_cycles.size(), window, places == "" ? " none" : places);
+      if (idle_cycles.size() != 0) fail($sformatf("stream %0d: m_axis idle in %0d cycles while seven streams had chunks",
+                                                 s, idle_cycles.size()));
+      settle();
+    endtask
+
+    function int seed_of(string name);
+      case (name)
+        "basic": return 11;
+        "setup_midtraffic": return 12;
+        "filter_last": return 13;
+        "two_agg": return 14;
+        "wr_stall_short": return 15;
+        "wr_stall_long": return 16;
+        "dma_backpressure": return 17;
+        "length_errors": return 18;
+        "flush_held": return 19;
+        "reset_midtraffic": return 20;
+        "stall_fairness": return 21;
+        "workload": return 22;
+        "wr_stall_periodic": return 23;
+        "stall_release": return 24;
+        default: return 0;
+      endcase
+    endfunction
+
+    task run_test(string name);
+      case (name)
+        "basic": test_basic();
+        "setup_midtraffic": test_setup_midtraffic();
+        "filter_last": test_filter_last();
+        "two_agg": test_two_agg();
+        "wr_stall_short": test_wr_stall_short();
+        "wr_stall_long": test_wr_stall_long();
+        "dma_backpressure": test_dma_backpressure();
+        "length_errors": test_length_errors();
+        "flush_held": test_flush_held();
+        "reset_midtraffic": test_reset_midtraffic();
+        "stall_fairness": test_stall_fairness();
+        "workload": test_workload();
+        "wr_stall_periodic": test_wr_stall_periodic();
+        "stall_release": test_stall_release();
+        default: ;
+      endcase
+    endtask
+
+    // +test= takes one name or several joined by +, run in order after one reset
     task run();
       int self_errors;
+      string names [$];
+      int start;
 
       if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
-      case (test_name)
-        "basic": seed = 11;
-        "setup_midtraffic": seed = 12;
-        "filter_last": seed = 13;
-        "two_agg": seed = 14;
-        "wr_stall_short": seed = 15;
-        "wr_stall_long": seed = 16;
-        "dma_backpressure": seed = 17;
-        "length_errors": seed = 18;
-        "flush_held": seed = 19;
-        "reset_midtraffic": seed = 20;
-        "stall_fairness": seed = 21;
-        "workload": seed = 22;
-        default: begin
-          $display("BENCH FAIL unknown test %s", test_name);
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == "+") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        if (seed_of(names[i]) == 0) begin
+          $display("BENCH FAIL unknown test %s", names[i]);
           $finish;
         end
-      endcase
+      end
+      seed = seed_of(names[0]);
       void'($value$plusargs("seed=%d", seed));
       void'($urandom(seed));
 
@@ -1293,21 +1477,7 @@ module qps_tb;
       for (int c = 0; c < 16; c++) wr_history[c] = '0;
 
       power_on();
-      case (test_name)
-        "basic": test_basic();
-        "setup_midtraffic": test_setup_midtraffic();
-        "filter_last": test_filter_last();
-        "two_agg": test_two_agg();
-        "wr_stall_short": test_wr_stall_short();
-        "wr_stall_long": test_wr_stall_long();
-        "dma_backpressure": test_dma_backpressure();
-        "length_errors": test_length_errors();
-        "flush_held": test_flush_held();
-        "reset_midtraffic": test_reset_midtraffic();
-        "stall_fairness": test_stall_fairness();
-        "workload": test_workload();
-        default: ;
-      endcase
+      foreach (names[i]) run_test(names[i]);
       finish_run();
     endtask
 
