@@ -149,10 +149,11 @@ fixed in the plan, and no requirement was eased. Bench runs are plusargs of
      - Each stream stalled by the writer took an eighth of the bandwidth
        through free turns at the dispatcher.
      - medium
-     - A stalled stream gets a free turn only when its ``wr_stall`` has been
-       low for the last 8 cycles. Otherwise the turn goes to an eligible
-       stream.
-     - ``+test=stall_fairness``
+     - The dispatcher sends no free slot for a held stream. Its stored
+       chunks leave the slices in the slots of other streams, whose arriving
+       chunks are stored in their place (*Jongsong-QPS interface*, Stall
+       store).
+     - ``+test=stall_fairness``, ``+test=wr_stall_periodic``
    * - S3
      - After a length error the ingress had no rule to find the next header.
      - high

@@ -279,9 +279,9 @@ Metadata and data timing
 
 Data in a cycle that follows a metadata cycle with valid low is ignored. The
 metadata of the next chunk can be present in the data cycle of the one before,
-so a chunk can start in every cycle. In a slice, a chunk that is not held leaves
-at ``dn_meta`` ten cycles after it was presented at ``up_meta``, whether or not
-its stream is enabled for any unit.
+so a chunk can start in every cycle. In a slice, a chunk that is not captured
+in the stall store leaves at ``dn_meta`` ten cycles after it was presented at
+``up_meta``, whether or not its stream is enabled for any unit.
 
 
 Commands
@@ -589,7 +589,7 @@ or PENDING), a 32-bit count, a 64-bit sum, a 32-bit minimum and maximum and a
    * - closing, in PENDING
      - Becomes the footer. State IDLE.
    * - flush
-     - State IDLE with all values cleared. The flush passes.
+     - State IDLE. The flush passes, and the next header loads every value.
    * - any other
      - No change.
 
@@ -669,9 +669,9 @@ the chain and at ``s_axis``, and the cycle with ``m_axis_tvalid`` high at
 
 The rule also binds when the bit falls again. A slice sees its stall one cycle
 late and presents a chunk one cycle after deciding, so it resumes a stream
-only after the registered stall bit has been low in three consecutive cycles,
-and the dispatcher does the same. Each slice asserts the rule at its ``up_*``
-ports. The ``wr_stall`` pins feed
+only after the registered stall bit has been low in three consecutive cycles.
+The dispatcher reads its stall in cycles *m* - 4 and *m* - 3 (see Dispatcher).
+Each slice asserts the rule at its ``up_*`` ports. The ``wr_stall`` pins feed
 the ``dn_stall`` input register of slice 3 with no register in the top.
 
 Reset is the one exception. ``dma_stall`` is high during reset, and the DMA
@@ -695,63 +695,73 @@ Stall store
 
 The output stage of each slice has a store of 16 chunks for each stream. Let
 *b*\ [*s*] be the number of chunks of *s* in the store and ``dn_stall_r`` the
-registered ``dn_stall`` input. The slice holds *s* while ``dn_stall_r[s]`` is
-high or *b*\ [*s*] > 0, and then acts as follows.
+registered ``dn_stall`` input. In a given cycle, stream *s* is blocked when
+``dn_stall_r[s]`` is high in that cycle or in either of the two before it,
+held when it is blocked or *b*\ [*s*] > 0, and ready when *b*\ [*s*] > 0 and
+it is not blocked. In every cycle the output stage acts as follows.
 
-#. A chunk of *s* that arrives at the output stage while the slice holds *s*
-   is captured, unless it is free.
-#. If ``dn_stall_r[s]`` is low, the oldest stored chunk of *s* leaves in that
-   slot in place of the captured one.
-#. If ``dn_stall_r[s]`` is high, the slot becomes free.
-#. A free slot, whether it arrived free or was freed by a capture, is refilled
-   with the oldest stored chunk of a stream *t* with *b*\ [*t*] > 0 and
-   ``dn_stall_r[t]`` low, chosen round-robin over such streams. Otherwise it
-   leaves free.
-#. No chunk of a stream is refilled or swapped out while its ``dn_stall_r``
-   bit is high.
+#. If any stream is ready, the slot carries the oldest stored chunk of one
+   ready stream, and a chunk that arrives in the slot is captured unless it is
+   free.
+#. If no stream is ready, an arriving chunk whose stream is held is captured
+   and the slot leaves free. Any other chunk passes.
+
+The ready stream is chosen round-robin. A stream that has been blocked with
+chunks in the store since its last chunk left is urgent, and urgent streams
+are chosen ahead of the others. No chunk of a blocked stream leaves the store.
+
+A chunk is therefore also captured when its own stream is neither held nor
+stalled but another stream is ready. It then waits in the store like a held
+chunk, and the order within every stream is kept. While a slice stores any
+chunk that may leave, every slot that leaves it carries a chunk, so a stream
+that may leave for only a few cycles at a time does not need a free slot to
+reach the slice in exactly those cycles.
 
 ``up_stall[s]`` is a register loaded at every edge with ``dn_stall_r[s]`` or
-*b*\ [*s*] >= 1, as they are in the cycle that the edge ends. Under the stall
-rule, the chunks of *s* that can still arrive after a slice starts to hold *s*
-fit in the store, as derived in the plan. An RTL assertion fails if a store
-holds more than 16 chunks of one stream.
+*b*\ [*s*] >= 2, as they are in the cycle that the edge ends. Under the stall
+rule, the chunks of *s* that can still arrive after ``up_stall[s]`` is loaded
+high fit in the store, as derived in the plan. An RTL assertion fails if a
+store holds more than 16 chunks of one stream.
+
+A ready stream that is not urgent sends its oldest stored chunk within eight
+cycles in a row in which it is ready and no ready stream is urgent. An urgent
+stream sends in the first cycle in which it is ready, unless another urgent
+stream is chosen in that cycle. In slice 3, ``dn_stall_r`` is ``wr_stall`` one
+cycle late, so only streams that the writer stalls can be blocked there. If the
+writer stalls one stream, its oldest chunk in the store of slice 3 leaves in
+the first cycle after each stall in which the stream is ready. That is the
+cycle after the third cycle in a row with its ``wr_stall`` bit low.
 
 Dispatcher
 ~~~~~~~~~~
 
 The dispatcher fills one chain slot in each cycle. It registers ``up_stall``
-of slice 0 (``ustall``) and ``wr_stall`` before use. For stream *s*:
+of slice 0 (``ustall``) before use. For stream *s* with a chunk in its queue,
+let *m* be the metadata cycle of the slot being filled:
 
-* eligible(*s*) holds when the queue of *s* is not empty and ``up_stall[s]``
-  of slice 0 was low in both cycles *m* - 4 and *m* - 3, where *m* is the
-  metadata cycle of the slot being filled.
-* drain(*s*) holds when ``up_stall[s]`` was high in cycle *m* - 4 or *m* - 3,
-  and ``wr_stall[s]`` was low in each of the 8 cycles *c* - 9 to *c* - 2,
-  where *c* is the cycle of the choice (``wr_stall`` is registered twice on its
-  way to the dispatcher).
+* *s* is eligible when ``up_stall[s]`` of slice 0 was low in both cycles
+  *m* - 4 and *m* - 3,
+* *s* is held when ``up_stall[s]`` was high in either of them.
 
-Samples of ``wr_stall`` taken in reset count as follows. Number the rising
-edges of ``clk`` after ``rst_n`` rises from 1, as under Reset. The window of
-a choice made between edges *e* and *e* + 1 holds the samples of edges *e* - 8
-to *e* - 1. The sample at edge 2, where the top loads its reset values for the
-last time, counts as low whatever ``wr_stall`` was, and a sample at edge 1 or
-earlier counts as high. So drain(*s*) holds at the earliest for the choice
-made between edges 10 and 11, when ``wr_stall[s]`` was low at edges 3 to 9.
+With a pointer *p* over the streams, the first eligible stream *s* in the order
+*p*, *p* + 1, ..., *p* + 7 (modulo 8) takes the slot and sends its oldest
+chunk, and the pointer then becomes *s* + 1. A held stream that lies between
+*p* and *s* in that order has been passed over, and it keeps a claim until it
+next takes a slot. Eligible streams with a claim are chosen ahead of the
+others, in the same order. With no eligible stream the slot is free and the
+pointer stays. After reset the pointer is 0 and no stream has a claim.
 
-With a pointer *p* over the streams, the first stream *s* in the order *p*,
-*p* + 1, ..., *p* + 7 (modulo 8) for which eligible(*s*) or drain(*s*) holds
-takes the slot. An eligible stream sends its oldest chunk, and a draining
-stream gets a free slot (valid low). The pointer then becomes *s* + 1. With no
-such stream the slot is free and the pointer stays. The pointer is 0 after
-reset. A stream that the writer is still stalling thus gets no free turns and
-takes no bandwidth from streams that can run, while a backlog left after the
-writer releases it drains through its free turns.
+A stream that the writer is stalling thus takes no slots from the streams that
+can run. The chunks that it left in the slices leave through the stores, as
+above, with no free slot sent for them. A stream that slice 0 holds in a fixed
+phase of the rotation still gets a slot for each turn that it misses.
 
 Egress
 ~~~~~~
 
 The egress takes the chunk from slice 3 and presents metadata and data together
-at ``m_axis``. A free chunk is not sent (``m_axis_tvalid`` low).
+at ``m_axis``, two cycles after the chunk's metadata cycle at ``dn_meta`` of
+slice 3. A free chunk is not sent (``m_axis_tvalid`` low).
 
 
 Reset
@@ -820,9 +830,9 @@ The order across streams is free, and a testbench must not check it.
      - The macro gives no read-during-write result, so a read of an entry
        written at the same edge or the edge before is served from the capture
        registers. The chunk leaves once and in order.
-   * - Several streams waiting for one free slot in a slice
-     - Round-robin over the waiting streams. The order across streams is
-       free.
+   * - Several ready streams in a slice
+     - Urgent streams first, then round-robin, as under Stall store. The
+       order across streams is free.
    * - Several streams eligible at the dispatcher
      - The pointer order above. The order across streams is free.
    * - Queue write and dispatcher read of one entry

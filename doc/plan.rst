@@ -42,8 +42,8 @@ Levels and units
        ``qps_tpram``, addressed by {stream, slot}.
    * - top
      - ``qps_dispatcher``
-     - Round-robin choice of one chunk or free slot per cycle, with free turns
-       for streams that can drain.
+     - Round-robin choice of one chunk per cycle, with a claim for streams
+       passed over while slice 0 held them.
    * - top
      - ``qps_egress``
      - Realigns metadata and data of slice 3 onto the ``m_axis`` registers
@@ -191,9 +191,10 @@ keeps this timing through every stage.
      - *m* + 9
      - High when the chunk still reaches the output stage as valid (it is not
        free, not dropped by the filter and not a setup chunk taken by the
-       slice) and its stream is held. A stream is held when ``dn_stall`` was
-       high in one of cycles *m* + 6 to *m* + 8 or its store is not empty in
-       cycle *m* + 9. The same edge loads the
+       slice) and its stream is held or some stream is ready. A stream is
+       held when ``dn_stall`` was high in one of cycles *m* + 6 to *m* + 8 or
+       its store is not empty in cycle *m* + 9, and ready when its store is
+       not empty and it is not held for ``dn_stall``. The same edge loads the
        aggregator's data output, which is the output stage's data input.
 
 A register loaded one edge later than this table gives the wrong value to the
@@ -210,26 +211,43 @@ must stop the run on that assertion (``make lead-cycle-case``). The setup
 slack into each register at the slow corner, on the signed-off slice with its
 parasitics, is reported by ``make lead-cycle-slack`` and must not be negative.
 
+The same checker holds the stall store's round robin to its bound
+(*Jongsong-QPS interface*, Stall store) with ``lead_store_wait``: a ready
+stream that is not urgent must leave within eight cycles in a row with no
+urgent stream ready. Its bad case inverts one bit of the round-robin mask.
+
 
 Stall budget
 ------------
 
 A slice store must take every chunk of a stream that can still arrive after the
-slice starts to hold it. Following Equation (5.1) of *Pipeline for Dynamic
-Stream Processing*, section 5.1.1, that number is
+slice raises ``up_stall`` for it. Following Equation (5.1) of *Pipeline for
+Dynamic Stream Processing*, section 5.1.1, that number is
 
    R = Lstop + Lhop + P <= 16
 
 with Lstop = 4 (the specification's limit from a stall rising to its sender
 stopping), Lhop = 2 (the sender's output register and the slice's stage 0) and
-P = 8 (stages 1 to 8). When the output stage begins to hold stream *s* in cycle
-*h*, the chunks in stages 0 to 8 and in the sender's output register are already
-past the stall, ``up_stall[s]`` rises in cycle *h* + 1, and the sender may send
-four more. R = 4 + 2 + 8 = 14, which leaves two of the 16 entries spare.
+P = 8 (stages 1 to 8). When ``up_stall[s]`` is loaded high at the edge that
+ends cycle *h*, the chunks in stages 0 to 8 and in the sender's output register
+are already past the stall, and the sender may send four more, so R = 4 + 2 +
+8 = 14 chunks of *s* can still reach the output stage from cycle *h* on.
 
-``up_stall[s]`` stays high while the store holds any chunk of *s*. A backlog of
-one chunk therefore also stops the upstream sender and gets a free turn from
-the dispatcher, so no held chunk waits behind a full chain.
+``up_stall[s]`` is loaded high while ``dn_stall_r[s]`` is high or the store
+holds two or more chunks of *s*. The store gains at most one chunk at each
+edge, so it holds at most one chunk of *s* when ``dn_stall_r[s]`` raises the
+stall and exactly two when the backlog raises it. The store then holds at
+most 2 + 14 = 16 chunks of *s*, with no entry spare. A stall raised by a
+single stored chunk would stop the stream upstream each time the output stage
+stores one of its chunks in place of another stream's (*Jongsong-QPS
+interface*, Stall store), so one chunk is allowed without a stall.
+
+No stored chunk waits for a free slot. While any stored chunk of a slice may
+leave, every slot leaving the slice carries one, and the chunk that arrives in
+that slot is stored in its place. A stream that may leave a slice for only a
+few cycles at a time, such as one whose writer stalls it one cycle in every
+four, leaves in those cycles whatever the other streams send, and the
+dispatcher sends no free slot for it.
 
 The ingress queue holds 16 chunks per stream. The count is updated from the
 registered metadata, and ``dma_stall`` is loaded from the next value of the

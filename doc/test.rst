@@ -773,15 +773,15 @@ passing.
      - All modules
      - Control logic
    * - ``qps_top``
-     - 29 of 30
-     - 19 of 20
+     - 30 of 30
+     - 19 of 20, one more proved equivalent
    * - ``qps_slice``
-     - 29 of 30
+     - 28 of 30
      - 20 of 20
 
-The three survivors are those of the release 1.0 check. None of them can be
-caught by a bench that observes only the ports and keeps to *Jongsong-QPS
-interface*, so the bench is unchanged and the three stay listed.
+No bench that observes only the ports and keeps to *Jongsong-QPS interface*
+catches the three survivors, so they stay listed. The round-robin mutant is
+caught by the project's own RTL runs.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -796,14 +796,14 @@ interface*, so the bench is unchanged and the three stay listed.
      - ``clk`` inverted at pin ``CLK`` of
        ``filter.stream[2].field[3].low_gate.icg``
      - equivalent while ``scan_en`` is low
+   * - ``qps_slice``
+     - ``rtl/qps_stall_buffer.sv``, line 139
+     - bit 3 of ``stall_buffer.round_mask`` inverted
+     - changes only the order across streams, caught by ``lead_store_wait``
    * - ``qps_top``
      - ``rtl/qps_setup_decoder.sv``, line 26
      - ``!meta_in[15]`` stuck at 0 in ``u_slice1.decoder.free``
      - equivalent at the top
-   * - ``qps_top``
-     - ``rtl/qps_dispatcher.sv``, line 27
-     - bit 5 of the reset value of ``u_dispatcher.writer_stall`` inverted
-     - seen only in the order across streams
 
 Clock gate of FILTER_LOW[3], stream 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -826,35 +826,27 @@ The mutant makes slice 1 take every valid chunk as not free, so it differs
 only when a chunk with valid high and free metadata reaches slice 1. No input
 sequence at the top produces one. The ingress discards free chunks from the
 DMA engine and every chunk it passes is a data or setup chunk or has end or
-flush set. The free turns of the dispatcher have valid low. In slice 0 the
+flush set. A slot that the dispatcher leaves free has valid low. In slice 0 the
 filter clears valid on a failing chunk with last low and keeps last on the
 others, the aggregator turns the setup chunks it takes into valid low and
 writes footers with end and last high, and the stall store only copies
 metadata.
 
-Reset value of the dispatcher's writer stall
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Round-robin mask of the stall store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reset value stands for the ``wr_stall`` sample that the top loses at edge
-2 after ``rst_n`` rises, while it is still in reset. With bit 5 inverted, and
-``wr_stall[5]`` low through edge 10, the first free turn of stream 5 moves from
-the choice made between edges 10 and 11 to the one between edges 11 and 12.
-In those cycles slice 0 still holds every stream after its own reset, so no
-chunk is read and only the round-robin pointer differs.
+With bit 3 of the mask inverted, stream 3 is taken out of the upper half of
+the round robin while the pointer lies at or below it and put into it while
+the pointer lies above it. Once it has been chosen it is chosen again in every
+cycle in which it is ready, ahead of other ready streams. Every chunk still
+leaves, in order within its stream, and no store overflows in any bench run,
+so the ports see only a different order across streams and different waits,
+which the interface does not bound at the ports.
 
-A run sees the mutant when ``wr_stall`` is high on every stream except 5
-through the end of reset, ``wr_stall[6]`` falls no later than two cycles
-after ``rst_n`` rises, and streams 5 and 6 both have chunks queued when slice 0
-releases them. The mutant then sends stream 6 ahead of stream 5, and
-``dma_stall`` rises on stream 5 instead of stream 6. The chunks of each stream
-and their order are unchanged. Catching it would need a check of the order
-across streams, which *Jongsong-QPS interface*, section Order and conflicts,
-leaves free and a testbench must not check.
-
-Working this out showed that the drain rule of *Jongsong-QPS interface*,
-section Dispatcher, did not say whether ``wr_stall`` samples taken in reset
-count. Read literally, with ``wr_stall`` low throughout, it granted the first
-drain turn in the cycle after edge 9 after ``rst_n`` rises, and the RTL grants
-it in the cycle after edge 10. No chunk is waiting in either cycle, so no
-output differs. The section now states the RTL's rule: the sample at edge 2
-counts as low and earlier samples count as high.
+The interface bounds the wait inside the slice (Stall store), and the
+lead-cycle checker asserts that bound in every slice as ``lead_store_wait``.
+With the mutant it fails in ``wr_stall_short``, ``dma_backpressure``,
+``stall_fairness`` and ``workload``. The checker names signals inside the
+slice, so it runs in the project's RTL runs (``make lead-cycle-bench``, with
+this mutant as a bad case in ``make lead-cycle-case``) and not in the bench
+that the mutants check uses.

@@ -9,43 +9,23 @@ module qps_dispatcher (
   output logic         taken_valid,
   output logic [2:0]   taken_stream,
   input  logic [7:0]   up_stall,
-  input  logic [7:0]   wr_stall,
   output logic         up_valid,
   output logic [31:0]  up_meta,
   output logic [255:0] up_data
 );
 
   // stall registers
-  logic [7:0]      slice_stall;
-  logic [7:0]      slice_stall_late;
-  logic [7:0]      held;
-  logic [7:0]      writer_stall;
-  logic [7:0][3:0] quiet_count;
-  logic [7:0]      quiet;
+  logic [7:0] slice_stall;
+  logic [7:0] slice_stall_late;
+  logic [7:0] held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_stall <= '0;
       slice_stall_late <= '0;
-      writer_stall <= '0;
-      quiet_count <= '0;
     end else begin
       slice_stall <= up_stall;
       slice_stall_late <= slice_stall;
-      writer_stall <= wr_stall;
-      for (int s = 0; s < 8; s++) begin
-        if (writer_stall[s]) begin
-          quiet_count[s] <= 4'd0;
-        end else if (quiet_count[s] != 4'd8) begin
-          quiet_count[s] <= quiet_count[s] + 4'd1;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      quiet[s] = quiet_count[s] == 4'd8;
     end
   end
 
@@ -55,24 +35,30 @@ module qps_dispatcher (
 
   // round robin
   logic [7:0] eligible;
-  logic [7:0] drain;
+  logic [7:0] passed;
+  logic [7:0] claim;
   logic [7:0] candidate;
   logic [7:0] priority_mask;
   logic [7:0] upper;
   logic [7:0] pool;
   logic [7:0] chosen;
+  logic [7:0] below;
+  logic [7:0] scanned;
   logic [7:0] priority_next;
 
-  // a stream held by slice 0 takes its turn as a free slot once the writer has
-  // released it, so backlogs in the slices drain while other streams run.
+  // A stream whose turn came while slice 0 held it claims the next slot it can
+  // take. Without the claim, a stream held in a fixed phase of the rotation can
+  // miss its turn every time.
   assign eligible = ready & ~held;
-  assign drain = held & quiet;
-  assign candidate = eligible | drain;
+  assign claim = eligible & passed;
+  assign candidate = (claim != 8'd0) ? claim : eligible;
   assign upper = candidate & priority_mask;
   assign pool = (upper != 8'd0) ? upper : candidate;
   assign chosen = pool & (~pool + 8'd1);
+  assign below = chosen - 8'd1;
+  assign scanned = ((chosen & priority_mask) != 8'd0) ? (priority_mask & below) : (priority_mask | below);
 
-  assign read_valid = (chosen & eligible) != 8'd0;
+  assign read_valid = chosen != 8'd0;
   assign read_stream[0] = chosen[1] | chosen[3] | chosen[5] | chosen[7];
   assign read_stream[1] = chosen[2] | chosen[3] | chosen[6] | chosen[7];
   assign read_stream[2] = chosen[4] | chosen[5] | chosen[6] | chosen[7];
@@ -86,8 +72,10 @@ module qps_dispatcher (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_mask <= '1;
-    end else if (candidate != 8'd0) begin
+      passed <= '0;
+    end else if (read_valid) begin
       priority_mask <= priority_next;
+      passed <= (passed | (scanned & ready & held)) & ~chosen;
     end
   end
 

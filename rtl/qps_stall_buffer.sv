@@ -43,14 +43,14 @@ module qps_stall_buffer (
   logic [7:0]       double;
   logic [7:0]       hold;
   logic [7:0]       ready;
+  logic [7:0]       urgent;
+  logic [7:0]       candidate;
   logic [7:0]       upper;
   logic [7:0]       pool;
   logic [7:0]       pick;
   logic [7:0]       leave;
   logic             capture;
   logic             swap;
-  logic             open;
-  logic             refill;
   logic             read;
   logic             pass;
   logic             bypass;
@@ -89,19 +89,22 @@ module qps_stall_buffer (
   assign blocked = dn_stall | stall_last | stall_before;
   assign hold = blocked | occupied;
   assign ready = occupied & ~blocked;
-  assign capture = arrive_live && (arrive_stream & hold) != 8'd0;
-  assign swap = arrive_live && (arrive_stream & ready) != 8'd0;
+
+  // While any stream is ready, every slot carries a stored chunk and the
+  // arriving chunk is stored in its place, so a stream that is free to leave
+  // for only a few cycles at a time needs no free slot in exactly those cycles.
+  assign read = ready != 8'd0;
+  assign capture = arrive_live && ((arrive_stream & hold) != 8'd0 || read);
   assign pass = arrive_live && !capture;
-  assign open = !arrive_live || (capture && !swap);
 
-  // round-robin refill choice
-  assign upper = ready & round_mask;
-  assign pool = (upper != 8'd0) ? upper : ready;
+  // round robin, streams that waited blocked with chunks in store first
+  assign candidate = ((ready & urgent) != 8'd0) ? (ready & urgent) : ready;
+  assign upper = candidate & round_mask;
+  assign pool = (upper != 8'd0) ? upper : candidate;
   assign pick = pool & (~pool + 8'd1);
-  assign refill = open && ready != 8'd0;
 
-  assign leave = swap ? arrive_stream : (refill ? pick : 8'd0);
-  assign read = swap || refill;
+  assign leave = pick;
+  assign swap = capture && (arrive_stream & leave) != 8'd0;
 
   always_comb begin
     arrive_index = 3'd0;
@@ -139,6 +142,7 @@ module qps_stall_buffer (
       read_slot <= '0;
       write_slot <= '0;
       round_mask <= '1;
+      urgent <= '0;
       pending_stream <= '0;
       last_capture <= '0;
       capture_valid <= 1'b0;
@@ -159,9 +163,10 @@ module qps_stall_buffer (
           read_slot[s] <= read_slot[s] + 4'd1;
         end
       end
-      if (refill) begin
+      if (read) begin
         round_mask <= ~(pick | (pick - 8'd1));
       end
+      urgent <= (urgent | (occupied & blocked)) & ~leave;
       pending_stream <= from_memory ? leave : 8'd0;
       last_capture <= capture ? arrive_stream : 8'd0;
       capture_valid <= capture;
@@ -206,7 +211,7 @@ module qps_stall_buffer (
       end else begin
         dn_meta <= 32'd0;
       end
-      up_stall <= hold;
+      up_stall <= dn_stall | (occupied & ~single);
     end
   end
 

@@ -82,7 +82,6 @@ module qps_top (
     .taken_valid  (taken_valid),
     .taken_stream (taken_stream),
     .up_stall     (link_stall[0]),
-    .wr_stall     (wr_stall),
     .up_valid     (link_valid[0]),
     .up_meta      (link_meta[0]),
     .up_data      (link_data[0])

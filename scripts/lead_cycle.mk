@@ -1,6 +1,6 @@
 # lead-cycle results of the slice: assertions on the RTL, bad cases and slack
 LEAD_CYCLE := $(BUILD)/checks/lead_cycle
-LEAD_CASES := free_test_late:lead_free_test stream_decode_late:lead_stream_decode stall_lookup_late:lead_stall_lookup
+LEAD_CASES := free_test_late:lead_free_test stream_decode_late:lead_stream_decode stall_lookup_late:lead_stall_lookup round_robin_mask:lead_store_wait
 
 .PHONY: lead-cycle-bench lead-cycle-case lead-cycle-slack stall-periodic-bench
 
@@ -24,7 +24,7 @@ lead-cycle-case:
 		patch -s -d $$copy -p1 < tests/cases/lead_cycle/$$case.patch || exit 1; \
 		! tests/cases/lead_cycle/run_bench $$copy/bench $$copy/rtl wr_stall_short > $$copy/run.log 2>&1 || \
 			{ echo "$$case: the run passed"; exit 1; }; \
-		grep -q "Assertion failed in .*lead_cycle_checks\.$$assertion" $$copy/bench/wr_stall_short.log || \
+		grep -q "Assertion failed in .*lead_cycle_checks\..*$$assertion" $$copy/bench/wr_stall_short.log || \
 			{ echo "$$case: $$assertion did not fire"; exit 1; }; \
 		echo "$$case: $$(grep -m 1 'Assertion failed' $$copy/bench/wr_stall_short.log)"; \
 	done

@@ -14,7 +14,10 @@ module qps_lead_cycle_checks
   input logic       stall_result,
   input logic       arrive_live,
   input logic [7:0] arrive_stream,
-  input logic [7:0] occupied
+  input logic [7:0] occupied,
+  input logic [7:0] ready,
+  input logic [7:0] urgent,
+  input logic [7:0] leave
 );
 
   // start after the first reset and once every history below is filled
@@ -55,7 +58,7 @@ module qps_lead_cycle_checks
   logic lookup_hit;
 
   assign live_in = up_valid && !is_free(up_meta);
-  assign lookup_hit = arrive_live && (arrive_stream & (occupied | blocked)) != 8'd0;
+  assign lookup_hit = arrive_live && ((arrive_stream & (occupied | blocked)) != 8'd0 || (occupied & ~blocked) != 8'd0);
 
   // free test: metadata on up_meta in cycle m, data into input_data at edge m + 1
   lead_free_test: assert property (@(posedge clk) disable iff (!checking)
@@ -75,6 +78,30 @@ module qps_lead_cycle_checks
     else $error("lead cycle: stall lookup %b, live %b, stream %08b, occupied %08b, stalled %08b the cycle before",
                 stall_result, $past(arrive_live), $past(arrive_stream), $past(occupied), $past(blocked));
 
+  // store round robin: with no urgent stream ready, a ready stream leaves
+  // within eight cycles in a row in which it is ready
+  logic [7:0][3:0] ready_wait = '0;
+  logic            plain;
+  longint          ready_waits = 0;
+
+  assign plain = (ready & urgent) == 8'd0;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (reset || !plain || !ready[s] || leave[s]) begin
+        ready_wait[s] <= 4'd0;
+      end else if (ready_wait[s] != 4'd15) begin
+        ready_wait[s] <= ready_wait[s] + 4'd1;
+      end
+    end
+    if (checking && plain && (ready & ~leave) != 8'd0) ready_waits <= ready_waits + 1;
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : store_wait
+    lead_store_wait: assert property (@(posedge clk) disable iff (!checking || reset) ready_wait[s] < 4'd8)
+      else $error("store round robin: stream %0d ready for eight cycles without leaving", s);
+  end
+
   // transfers checked, printed so that a run which checks nothing shows
   longint free_tests = 0;
   longint stream_decodes = 0;
@@ -93,8 +120,8 @@ module qps_lead_cycle_checks
   end
 
   final begin
-    $display("LEAD %m: %0d free tests, %0d stream decodes, %0d stall lookups (%0d held)",
-             free_tests, stream_decodes, lookups, holds);
+    $display("LEAD %m: %0d free tests, %0d stream decodes, %0d stall lookups (%0d held), %0d ready waits",
+             free_tests, stream_decodes, lookups, holds, ready_waits);
   end
 
 endmodule
@@ -110,5 +137,8 @@ bind qps_slice qps_lead_cycle_checks lead_cycle_checks (
   .stall_result  (stall_buffer.capture_valid),
   .arrive_live   (stall_buffer.arrive_live),
   .arrive_stream (stall_buffer.arrive_stream),
-  .occupied      (stall_buffer.occupied)
+  .occupied      (stall_buffer.occupied),
+  .ready         (stall_buffer.ready),
+  .urgent        (stall_buffer.urgent),
+  .leave         (stall_buffer.leave)
 );
