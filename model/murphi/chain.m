@@ -1,26 +1,23 @@
--- chain of two slices between the dispatcher and the egress, one rule per clock edge
-
 const
   STREAMS: 2;
-  MASKS: 4;
-  DEPTH: 0;
+  SLICES: 2;
   STOP: 2;
   WRITER_STOP: 4;
-  RESERVE: STOP + 2 + DEPTH;
-  STORE_SIZE: RESERVE;
-  QUIET: 2;
+  RESERVE: STOP + 1;
+  THRESHOLD: 2;
+  STORE_SIZE: THRESHOLD + RESERVE;
   SEQ_SIZE: 3;
-  WAIT_LIMIT: 5;
-  SLICES: 2;
+  WINDOW: 6;
+  WAIT_LIMIT: 34;
+  HOLD_LIMIT: 5;
   IN_FLIGHT: 40;
 
 type
-  stream_t: 0..STREAMS - 1;
+  stream_t: scalarset(STREAMS);
   seq_t: 0..SEQ_SIZE - 1;
   backlog_t: 0..STORE_SIZE;
   slot_t: 0..STORE_SIZE - 1;
   slice_t: 0..SLICES - 1;
-  mask_t: 0..MASKS - 1;
   stalls_t: array[stream_t] of boolean;
 
   chunk_t: record
@@ -34,49 +31,47 @@ type
   end;
 
   stage_t: record
-    pipe: array[0..DEPTH] of chunk_t;
     dn: chunk_t;
     store: array[stream_t] of array[slot_t] of entry_t;
     backlog: array[stream_t] of backlog_t;
     dn_stall: stalls_t;
+    stall_last: stalls_t;
+    stall_before: stalls_t;
     up_stall: stalls_t;
-    refill_next: stream_t;
+    urgent: stalls_t;
+    next: stream_t;
     wait: array[stream_t] of 0..WAIT_LIMIT + 1;
-    up_held: array[stream_t] of 0..STOP;
   end;
 
 var
+  fair: boolean;
   slice: array[slice_t] of stage_t;
   dispatch: chunk_t;
-  dispatch_next: stream_t;
-  quiet: array[stream_t] of 0..QUIET;
-  wr_held: array[stream_t] of 0..WRITER_STOP;
-  egress: chunk_t;
+  pointer: stream_t;
+  passed: stalls_t;
+  ustall_last: stalls_t;
+  up_seen: array[slice_t] of array[stream_t] of array[1..STOP] of boolean;
+  wr_seen: array[stream_t] of array[1..WRITER_STOP - 2] of boolean;
+  since_run: array[stream_t] of 1..WINDOW - 4;
+  held_for: array[stream_t] of 0..HOLD_LIMIT;
   next_seq: array[stream_t] of seq_t;
   in_flight: array[stream_t] of 0..IN_FLIGHT;
 
-function bit(mask: mask_t; s: stream_t): boolean;
-var m: mask_t;
+-- round-robin order of two streams
+function other(s: stream_t): stream_t;
 begin
-  m := mask;
-  for i: stream_t do
-    if i < s then
-      m := m / 2;
+  for u: stream_t do
+    if u != s then
+      return u;
     end;
   end;
-  return m % 2 = 1;
+  return s;
 end;
 
--- cycles in a row that a stall bit has been high, up to limit
-function held(count: 0..WRITER_STOP; stall: boolean; limit: 0..WRITER_STOP): 0..WRITER_STOP;
+-- writer pins: no stream, stream one, or every stream stalled
+function pin(count: 0..STREAMS; one: stream_t; s: stream_t): boolean;
 begin
-  if !stall then
-    return 0;
-  elsif count < limit then
-    return count + 1;
-  else
-    return limit;
-  end;
+  return count = STREAMS | (count = 1 & s = one);
 end;
 
 procedure release(var c: chunk_t);
@@ -109,82 +104,85 @@ begin
   st.backlog[c.stream] := st.backlog[c.stream] + 1;
 end;
 
--- one edge of a slice; arriving is the chunk on up_meta, stall_in the dn_stall pins
-procedure step(var st: stage_t; arriving: chunk_t; stall_in: stalls_t);
+-- one edge of a slice; x is the chunk that reaches the output stage, stall_in the dn_stall pins
+procedure step(var st: stage_t; x: chunk_t; stall_in: stalls_t);
 var
-  x: chunk_t;
   out: chunk_t;
+  blocked: stalls_t;
+  ready: stalls_t;
   left: stalls_t;
   old_backlog: array[stream_t] of backlog_t;
+  any_ready: boolean;
+  urgent_ready: boolean;
   found: boolean;
+  pick: stream_t;
   t: stream_t;
 begin
-  -- stall rule at the up port
-  if arriving.valid then
-    assert st.up_held[arriving.stream] < STOP "chunk sent against up_stall";
-  end;
-
+  any_ready := false;
+  urgent_ready := false;
   for s: stream_t do
+    blocked[s] := st.dn_stall[s] | st.stall_last[s] | st.stall_before[s];
+    ready[s] := st.backlog[s] > 0 & !blocked[s];
     left[s] := false;
     old_backlog[s] := st.backlog[s];
+    if ready[s] then
+      any_ready := true;
+      if st.urgent[s] then
+        urgent_ready := true;
+      end;
+    end;
   end;
 
   -- output stage
-  x := st.pipe[DEPTH];
   release(out);
-  if x.valid then
-    if st.dn_stall[x.stream] | st.backlog[x.stream] > 0 then
-      if !st.dn_stall[x.stream] then
-        pop(st, x.stream, out);
-        left[x.stream] := true;
+  if any_ready then
+    found := false;
+    t := st.next;
+    for i := 1 to STREAMS do
+      if !found & ready[t] & (st.urgent[t] | !urgent_ready) then
+        pick := t;
+        found := true;
       end;
+      t := other(t);
+    end;
+    pop(st, pick, out);
+    left[pick] := true;
+    st.next := other(pick);
+    if x.valid then
+      push(st, x);
+    end;
+  elsif x.valid then
+    if blocked[x.stream] | st.backlog[x.stream] > 0 then
       push(st, x);
     else
       out := x;
     end;
   end;
 
-  -- refill a free slot
-  if !out.valid then
-    found := false;
-    for i := 0 to STREAMS - 1 do
-      t := (st.refill_next + i) % STREAMS;
-      if !found & st.backlog[t] > 0 & !st.dn_stall[t] then
-        pop(st, t, out);
-        left[t] := true;
-        st.refill_next := (t + 1) % STREAMS;
-        found := true;
-      end;
-    end;
-  end;
-
   if out.valid then
-    assert !st.dn_stall[out.stream] "chunk sent while dn_stall is high";
+    assert !blocked[out.stream] "chunk of a blocked stream left";
   end;
 
-  -- wait of the oldest held chunk while dn_stall is low
-  for s: stream_t do
-    if old_backlog[s] > 0 & !st.dn_stall[s] & !left[s] then
-      if st.wait[s] <= WAIT_LIMIT then
-        st.wait[s] := st.wait[s] + 1;
+  -- age of the oldest stored chunk
+  if fair then
+    for s: stream_t do
+      if old_backlog[s] > 0 & !left[s] then
+        if st.wait[s] <= WAIT_LIMIT then
+          st.wait[s] := st.wait[s] + 1;
+        end;
+      else
+        st.wait[s] := 0;
       end;
-    else
-      st.wait[s] := 0;
     end;
   end;
 
   -- registers
   st.dn := out;
-  for i := DEPTH to 0 by -1 do
-    if i > 0 then
-      st.pipe[i] := st.pipe[i - 1];
-    end;
-  end;
-  st.pipe[0] := arriving;
-
   for s: stream_t do
-    st.up_held[s] := held(st.up_held[s], st.up_stall[s], STOP);
-    st.up_stall[s] := st.dn_stall[s] | old_backlog[s] > 0;
+    st.urgent[s] := (st.urgent[s] | (old_backlog[s] > 0 & blocked[s])) & !left[s];
+    st.up_stall[s] := st.dn_stall[s] | old_backlog[s] >= THRESHOLD;
+    st.stall_before[s] := st.stall_last[s];
+    st.stall_last[s] := st.dn_stall[s];
   end;
   st.dn_stall := stall_in;
 end;
@@ -202,12 +200,8 @@ end;
 procedure renumber(s: stream_t);
 begin
   renumber_chunk(dispatch, s);
-  renumber_chunk(egress, s);
   for k: slice_t do
     renumber_chunk(slice[k].dn, s);
-    for i := 0 to DEPTH do
-      renumber_chunk(slice[k].pipe[i], s);
-    end;
     for i: slot_t do
       if i < slice[k].backlog[s] then
         slice[k].store[s][i].seq := (slice[k].store[s][i].seq + SEQ_SIZE - 1) % SEQ_SIZE;
@@ -230,115 +224,221 @@ end;
 function present(s: stream_t): 0..IN_FLIGHT;
 var n: 0..IN_FLIGHT;
 begin
-  n := count_chunk(dispatch, s) + count_chunk(egress, s);
+  n := count_chunk(dispatch, s);
   for k: slice_t do
     n := n + count_chunk(slice[k].dn, s) + slice[k].backlog[s];
-    for i := 0 to DEPTH do
-      n := n + count_chunk(slice[k].pipe[i], s);
-    end;
   end;
   return n;
 end;
 
+-- reset values; the dn_stall register of the last slice has none and follows the pins
+ruleset mode: boolean; count: 0..STREAMS; one: stream_t; first: stream_t do
 startstate "reset"
+  fair := mode;
   for k: slice_t do
-    for i := 0 to DEPTH do
-      release(slice[k].pipe[i]);
-    end;
     release(slice[k].dn);
     for s: stream_t do
       slice[k].backlog[s] := 0;
-      slice[k].dn_stall[s] := false;
-      slice[k].up_stall[s] := false;
-      slice[k].wait[s] := 0;
       for i: slot_t do
         undefine slice[k].store[s][i];
       end;
-      slice[k].up_held[s] := 0;
+      slice[k].dn_stall[s] := true;
+      slice[k].stall_last[s] := true;
+      slice[k].stall_before[s] := true;
+      slice[k].up_stall[s] := true;
+      slice[k].urgent[s] := false;
+      if fair then
+        slice[k].wait[s] := 0;
+      else
+        undefine slice[k].wait[s];
+      end;
+
+      -- slice 0 is checked at the dispatcher
+      for i := 1 to STOP do
+        if k > 0 then
+          up_seen[k][s][i] := true;
+        else
+          undefine up_seen[k][s][i];
+        end;
+      end;
     end;
-    slice[k].refill_next := 0;
+    slice[k].next := first;
   end;
   release(dispatch);
-  release(egress);
-  dispatch_next := 0;
+  pointer := first;
   for s: stream_t do
-    quiet[s] := 0;
+    slice[SLICES - 1].dn_stall[s] := pin(count, one, s);
+    passed[s] := false;
+    ustall_last[s] := true;
+    for i := 1 to WRITER_STOP - 2 do
+      wr_seen[s][i] := true;
+    end;
+    wr_seen[s][1] := pin(count, one, s);
+    since_run[s] := WINDOW - 4;
+    held_for[s] := 0;
     next_seq[s] := 0;
     in_flight[s] := 0;
-    wr_held[s] := 0;
   end;
 end;
+end;
 
--- every ingress queue holds a chunk; writer drives the wr_stall pins
-ruleset writer: mask_t do
-rule "clock"
-  true
-==>
+-- one clock edge; every ingress queue holds a chunk
+procedure clock(wr_stall: stalls_t);
 var
-  wr_stall: stalls_t;
-  middle_stall: stalls_t;
-  ustall: stalls_t;
+  stall_in: stalls_t;
+  stall_out: array[slice_t] of stalls_t;
+  sample: stalls_t;
+  held: stalls_t;
+  claimed: boolean;
   found: boolean;
+  chosen: stream_t;
   t: stream_t;
+  out: chunk_t;
   choice: chunk_t;
 begin
   for s: stream_t do
-    wr_stall[s] := bit(writer, s);
-    ustall[s] := held(slice[0].up_held[s], slice[0].up_stall[s], STOP) = STOP;
+    sample[s] := slice[0].up_stall[s];
+    held[s] := sample[s] | ustall_last[s];
+    if !wr_stall[s] then
+      held_for[s] := 0;
+    elsif held_for[s] < HOLD_LIMIT then
+      held_for[s] := held_for[s] + 1;
+    end;
   end;
 
-  -- egress; the chunk in its capture register is on m_axis in the next cycle
-  if egress.valid then
-    assert held(wr_held[egress.stream], wr_stall[egress.stream], WRITER_STOP) < WRITER_STOP "chunk at m_axis against wr_stall";
-    assert egress.seq = 0 "chunk at m_axis out of order";
-    assert in_flight[egress.stream] > 0 "chunk at m_axis never sent";
-    in_flight[egress.stream] := in_flight[egress.stream] - 1;
-    renumber(egress.stream);
+  -- the egress registers put the chunk in dn of the last slice on m_axis two cycles later
+  out := slice[SLICES - 1].dn;
+  if out.valid then
+    assert !wr_seen[out.stream][WRITER_STOP - 2] "chunk at m_axis against wr_stall";
+    assert out.seq = 0 "chunk at m_axis out of order";
+    assert in_flight[out.stream] > 0 "chunk at m_axis never sent";
+    in_flight[out.stream] := in_flight[out.stream] - 1;
+    renumber(out.stream);
   end;
-  egress := slice[1].dn;
 
-  -- slices, downstream first
-  middle_stall := slice[1].up_stall;
-  step(slice[1], slice[0].dn, wr_stall);
-  step(slice[0], dispatch, middle_stall);
+  -- stall rule at the up port of every slice after the first
+  for k: slice_t do
+    if k > 0 then
+      if slice[k - 1].dn.valid then
+        assert !up_seen[k][slice[k - 1].dn.stream][STOP] "chunk sent against up_stall";
+      end;
+      for s: stream_t do
+        for i := STOP to 2 by -1 do
+          up_seen[k][s][i] := up_seen[k][s][i - 1];
+        end;
+        up_seen[k][s][1] := slice[k].up_stall[s];
+      end;
+    end;
+  end;
+
+  -- slices, downstream first so that each takes the dn register of the one before it
+  for k: slice_t do
+    stall_out[k] := slice[k].up_stall;
+  end;
+  for k := SLICES - 1 to 0 by -1 do
+    if k = SLICES - 1 then
+      stall_in := wr_stall;
+    else
+      stall_in := stall_out[k + 1];
+    end;
+    if k = 0 then
+      step(slice[k], dispatch, stall_in);
+    else
+      step(slice[k], slice[k - 1].dn, stall_in);
+    end;
+  end;
 
   -- dispatcher
-  release(choice);
-  found := false;
-  for i := 0 to STREAMS - 1 do
-    t := (dispatch_next + i) % STREAMS;
-    if !found then
-      if !ustall[t] then
-        choice.valid := true;
-        choice.stream := t;
-        choice.seq := next_seq[t];
-        next_seq[t] := (next_seq[t] + 1) % SEQ_SIZE;
-        in_flight[t] := in_flight[t] + 1;
-        found := true;
-      elsif ustall[t] & quiet[t] = QUIET then
-        found := true;
-      end;
-      if found then
-        dispatch_next := (t + 1) % STREAMS;
-      end;
+  claimed := false;
+  for s: stream_t do
+    if !held[s] & passed[s] then
+      claimed := true;
     end;
+  end;
+  found := false;
+  t := pointer;
+  for i := 1 to STREAMS do
+    if !found & !held[t] & (passed[t] | !claimed) then
+      chosen := t;
+      found := true;
+    end;
+    t := other(t);
+  end;
+
+  release(choice);
+  if found then
+    assert !ustall_last[chosen] "chunk sent against up_stall";
+    assert held_for[chosen] < HOLD_LIMIT "dispatcher sent a stream that the writer holds";
+
+    -- a held stream passed over on the way to the chosen one keeps a claim
+    if chosen != pointer & held[pointer] then
+      passed[pointer] := true;
+    end;
+    passed[chosen] := false;
+    pointer := other(chosen);
+
+    choice.valid := true;
+    choice.stream := chosen;
+    choice.seq := next_seq[chosen];
+    next_seq[chosen] := (next_seq[chosen] + 1) % SEQ_SIZE;
+    in_flight[chosen] := in_flight[chosen] + 1;
   end;
   dispatch := choice;
+  ustall_last := sample;
 
-  -- writer stall history
+  -- writer history
   for s: stream_t do
-    wr_held[s] := held(wr_held[s], wr_stall[s], WRITER_STOP);
-    if wr_stall[s] then
-      quiet[s] := 0;
-    elsif quiet[s] < QUIET then
-      quiet[s] := quiet[s] + 1;
+    if !wr_stall[s] & !wr_seen[s][1] & !wr_seen[s][2] then
+      since_run[s] := 1;
+    elsif since_run[s] < WINDOW - 4 then
+      since_run[s] := since_run[s] + 1;
     end;
+    for i := WRITER_STOP - 2 to 2 by -1 do
+      wr_seen[s][i] := wr_seen[s][i - 1];
+    end;
+    wr_seen[s][1] := wr_stall[s];
   end;
 end;
+
+-- A fair writer leaves each bit low for three cycles in a row in every WINDOW
+-- cycles. With WINDOW at 6 it raises a bit only after three low cycles.
+rule "clock, no stall"
+  true
+==>
+var pins: stalls_t;
+begin
+  for s: stream_t do
+    pins[s] := false;
+  end;
+  clock(pins);
+end;
+
+ruleset one: stream_t do
+rule "clock, one stream stalled"
+  !fair | since_run[one] <= WINDOW - 5
+==>
+var pins: stalls_t;
+begin
+  for s: stream_t do
+    pins[s] := s = one;
+  end;
+  clock(pins);
+end;
+end;
+
+rule "clock, every stream stalled"
+  !fair | forall s: stream_t do since_run[s] <= WINDOW - 5 end
+==>
+var pins: stalls_t;
+begin
+  for s: stream_t do
+    pins[s] := true;
+  end;
+  clock(pins);
 end;
 
 invariant "no chunk lost or duplicated"
   forall s: stream_t do present(s) = in_flight[s] end;
 
-invariant "held chunk waits at most WAIT_LIMIT cycles once dn_stall is low"
-  forall k: slice_t do forall s: stream_t do slice[k].wait[s] <= WAIT_LIMIT end end;
+invariant "oldest stored chunk waits at most WAIT_LIMIT edges"
+  !fair | forall k: slice_t do forall s: stream_t do slice[k].wait[s] <= WAIT_LIMIT end end;

@@ -40,7 +40,7 @@ for model in $models; do
     status=1
   elif [ $rc -ne 0 ] || ! grep -q "No error found" "$log"; then
     echo "model $name: FAIL (exit $rc, $states states, $seconds s)"
-    grep -m 1 -E "Assertion failed|Invariant .* failed|[Dd]eadlock" "$log"
+    grep -m 1 -i -E "assertion failed|invariant .* failed|deadlock|not hit" "$log"
     status=1
   else
     echo "model $name: PASS ($states states, $seconds s)"
