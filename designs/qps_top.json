@@ -45,12 +45,12 @@
       "+test=filter_last",
       "+test=two_agg",
       "+test=wr_stall_short+stall_release",
-      "+test=wr_stall_long",
+      "+test=wr_stall_long+store_bound",
       "+test=dma_backpressure",
       "+test=length_errors",
       "+test=flush_held",
       "+test=reset_midtraffic",
-      "+test=stall_fairness",
+      "+test=stall_fairness+fair_writer",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

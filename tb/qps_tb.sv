@@ -97,6 +97,9 @@ module qps_tb;
     longint last_out_cycle [STREAMS];
     longint last_progress = 0;
     logic [7:0] dma_stall_seen = '0;
+    bit watch_waits = 0;
+    longint wait_run [STREAMS];
+    longint wait_longest [STREAMS];
     longint latency_min = NEVER;
     longint latency_max = 0;
     int first_accepted_seen = 0;
@@ -177,6 +180,7 @@ module qps_tb;
 
       dma_stall_seen |= dma_stall;
       check_dma_stall();
+      if (watch_waits) count_waits();
       if (m_axis_tvalid !== 1'b1) return;
 
       s = m_axis_tuser[2:0];
@@ -217,6 +221,15 @@ module qps_tb;
       for (int t = 0; t < STREAMS; t++) begin
         if (dma_stall[t] !== 1'b0 && leaves[t].size() < 10)
           fail($sformatf("dma_stall[%0d] high with %0d chunks of the stream outstanding", t, leaves[t].size()));
+      end
+    endfunction
+
+    // cycles in a row in which a stream has chunks outstanding and none of them leaves
+    function void count_waits();
+      for (int t = 0; t < STREAMS; t++) begin
+        if (expected[t].size() == 0 || (m_axis_tvalid === 1'b1 && m_axis_tuser[2:0] == 3'(t))) wait_run[t] = 0;
+        else wait_run[t]++;
+        if (wait_run[t] > wait_longest[t]) wait_longest[t] = wait_run[t];
       end
     endfunction
 
@@ -1399,6 +1412,227 @@ module qps_tb;
       settle();
     endtask
 
+    // A slice stops a stream one cycle after up_stall of the slice below rises, and the dispatcher
+    // two cycles after up_stall of slice 0 rises, so 12 chunks (13 in slice 0) can still reach a store
+    // from the cycle in which its up_stall is loaded high. The store is fullest, two chunks above that,
+    // when a second stored chunk loads up_stall in the first cycle in which wr_stall blocks the stream.
+    //
+    // Each round stops the other stream in the target slice and releases it while the pushed stream
+    // arrives there in every cycle, so each of its stored chunks leaves in the slot of a pushed chunk.
+    // wr_stall of the pushed stream rises at each offset from that release in turn. Released in its
+    // turn, the pushed stream drains each store as one run of consecutive chunks at m_axis, slice 3
+    // first, since a slice sends it again only once the store below holds one chunk of it or none.
+    task test_store_bound();
+      int pushed = 1;
+      int other = 6;
+      int latency;
+      longint start;
+      longint first_sent;
+      int depths [$];
+      int largest [SLICES];
+      string figures;
+
+      noise_percent = 0;
+      cycle_limit = cycle + 30000;
+      for (int s = 0; s < STREAMS; s++) begin
+        for (int k = 0; k < SLICES; k++) set_ctrl(s, k, 0, 0, 0, 0);
+      end
+      drain();
+
+      // latency of an idle chain
+      start = stream_out[other];
+      command(other, 0, 1);
+      while (expected[other].size() == 0) step();
+      first_sent = expected[other][0].sent;
+      while (stream_out[other] == start) step();
+      latency = last_out_cycle[other] - first_sent;
+      drain();
+      $display("store_bound: s_axis to m_axis %0d cycles on an idle chain", latency);
+
+      for (int target = 0; target < SLICES; target++) begin
+        for (int offset = 0; offset < 12; offset++) begin
+          longint stop;
+          longint fall;
+          longint release_cycle;
+          longint out_cycles [$];
+          int runs [$];
+
+          // A stall climbs a slice in two cycles and a chunk descends one in ten, so the other
+          // stream is blocked in the target slice one cycle before its first chunk gets there.
+          command(other, 4, 1);
+          while (expected[other].size() == 0) step();
+          first_sent = expected[other][0].sent;
+          stop = first_sent + latency - 5 - 12 * (3 - target);
+          require(stop > cycle + 1, $sformatf("wr_stall in time to stop stream %0d in slice %0d", other, target));
+          while (cycle + 1 < stop) begin
+            if (dma_queue[other].size() == 0) keep_busy(8'(1 << pushed));
+            step();
+          end
+          wr_stall[other] = 1'b1;
+
+          // pushed stream at line rate through every slice
+          fall = first_sent + latency + 16;
+          while (cycle + 1 < fall) begin
+            keep_busy(8'(1 << pushed));
+            step();
+          end
+          wr_stall[other] = 1'b0;
+          repeat (offset) begin
+            keep_busy(8'(1 << pushed));
+            step();
+          end
+          wr_stall[pushed] = 1'b1;
+          repeat (40) begin
+            keep_busy(8'(1 << pushed));
+            step();
+          end
+          step(60);
+          while (expected[other].size() > 0 && cycle < fall + 400) step();
+          if (expected[other].size() > 0) fail($sformatf("stream %0d held with wr_stall low", other));
+
+          // release, then one run per store and one for the queue
+          wr_stall[pushed] = 1'b0;
+          release_cycle = cycle + 1;
+          while (cycle < release_cycle + 160) begin
+            longint seen;
+            seen = stream_out[pushed];
+            step();
+            if (stream_out[pushed] != seen) out_cycles.push_back(cycle);
+          end
+          foreach (out_cycles[i]) begin
+            if (i == 0 || out_cycles[i] != out_cycles[i - 1] + 1) runs.push_back(1);
+            else runs[runs.size() - 1]++;
+          end
+          drain();
+
+          if (runs.size() <= SLICES) begin
+            fail($sformatf("stream %0d left in %0d runs after its release, not one per store and the queue", pushed,
+                           runs.size()));
+            runs = '{0, 0, 0, 0};
+          end
+          for (int k = 0; k < SLICES; k++) depths.push_back(runs[3 - k]);
+        end
+      end
+      settle();
+
+      // depths hold slices 0 to 3 for each offset of each target slice
+      for (int k = 0; k < SLICES; k++) largest[k] = 0;
+      foreach (depths[i]) begin
+        if (depths[i] > 16)
+          fail($sformatf("store of slice %0d held %0d chunks of stream %0d", i % SLICES, depths[i], pushed));
+        if (depths[i] > largest[i % SLICES]) largest[i % SLICES] = depths[i];
+      end
+      for (int target = 0; target < SLICES; target++) begin
+        figures = "";
+        for (int offset = 0; offset < 12; offset++) begin
+          figures = {figures, $sformatf(" %0d", depths[(12 * target + offset) * SLICES + target])};
+        end
+        $display("store_bound: chunks of stream %0d stored in slice %0d, offsets 0 to 11:%s", pushed, target, figures);
+      end
+      $display("store_bound: largest store of stream %0d in slices 0 to 3: %0d %0d %0d %0d", pushed, largest[0],
+               largest[1], largest[2], largest[3]);
+      for (int k = 0; k < SLICES; k++) begin
+        require(largest[k] >= (k == 0 ? 15 : 14), $sformatf("two stored chunks and all that follow in slice %0d", k));
+      end
+    endtask
+
+    // every stream stalled in the same cycle of every four
+    function logic [7:0] four_cycle_stall();
+      return (cycle + 1) % 4 == 0 ? 8'hFF : 8'h00;
+    endfunction
+
+    // Under this stall a slice sends one chunk in every four cycles, so a stream that always has a
+    // chunk stored in slice 3 leaves once in 32 cycles with all eight sending. The longest wait seen
+    // over seeds 1 to 50 was 114 cycles, by a stream whose chunks had to cross every slice while
+    // other streams had chunks stored in all of them. The bound leaves about 40% above that.
+    task test_fair_writer();
+      localparam int WAIT_BOUND = 160;
+      int window = 1000;
+      longint out_before [STREAMS];
+      longint drain_start;
+      int longest;
+      string figures;
+
+      noise_percent = 0;
+      cycle_limit = cycle + 20000;
+      for (int s = 0; s < STREAMS; s++) begin
+        for (int k = 0; k < SLICES; k++) set_ctrl(s, k, 0, k == (s + 1) % 4, k == s % 4, s);
+      end
+      drain();
+
+      for (int fill = 0; fill < 2; fill++) begin
+        if (fill == 0) begin
+          // Streams 0 to 5 in turn run alone at line rate and are then held, so the stores of every
+          // slice fill with them. Holding a stream with the others sending stores few of its chunks.
+          for (int s = 0; s < 6; s++) begin
+            repeat (60) begin
+              keep_busy(8'(1 << s));
+              step();
+            end
+            wr_stall[s] = 1'b1;
+          end
+          step(40);
+        end else begin
+          // held from an idle chain, so their chunks wait in the ingress queues
+          wr_stall = 8'h3F;
+          repeat (300) begin
+            keep_busy(8'hFF);
+            step();
+          end
+        end
+        figures = "";
+        for (int s = 0; s < 6; s++) figures = {figures, $sformatf(" %0d", expected[s].size())};
+        $display("fair_writer fill %0d: outstanding chunks of streams 0 to 5:%s", fill, figures);
+        if (fill == 0) begin
+          for (int s = 0; s < 6; s++) begin
+            require(expected[s].size() > 32, $sformatf("stream %0d stored in more than one slice", s));
+          end
+        end
+
+        // streams 0 to 5 kept busy, streams 6 and 7 one command at a time
+        for (int s = 0; s < STREAMS; s++) begin
+          wait_run[s] = 0;
+          wait_longest[s] = 0;
+          out_before[s] = stream_out[s];
+        end
+        watch_waits = 1;
+        repeat (window) begin
+          keep_busy(8'h3F);
+          for (int s = 6; s < STREAMS; s++) begin
+            if (expected[s].size() == 0 && dma_queue[s].size() == 0) command(s, $urandom_range(2, 8), 1);
+          end
+          wr_stall = four_cycle_stall();
+          step();
+        end
+        figures = "";
+        for (int s = 0; s < STREAMS; s++) begin
+          figures = {figures, $sformatf(" %0d/%0d", stream_out[s] - out_before[s], wait_longest[s])};
+        end
+        $display("fair_writer fill %0d: %0d cycles, chunks/longest wait per stream:%s", fill, window, figures);
+
+        // the same stall until the chain is empty
+        drain_start = cycle;
+        while ((queued() > 0 || outstanding() > 0) && cycle < drain_start + 4000) begin
+          wr_stall = four_cycle_stall();
+          step();
+        end
+        watch_waits = 0;
+        wr_stall = '0;
+        figures = "";
+        longest = 0;
+        for (int s = 0; s < STREAMS; s++) begin
+          figures = {figures, $sformatf(" %0d", wait_longest[s])};
+          if (wait_longest[s] > longest) longest = wait_longest[s];
+        end
+        $display("fair_writer fill %0d: empty after %0d more cycles, longest wait per stream since the stall began:%s",
+                 fill, cycle - drain_start, figures);
+        if (queued() > 0 || outstanding() > 0)
+          fail($sformatf("%0d chunks outstanding after 4000 cycles of the periodic stall", queued() + outstanding()));
+        if (longest > WAIT_BOUND) fail($sformatf("a stream waited %0d cycles under the periodic stall", longest));
+        settle();
+      end
+    endtask
+
     function int seed_of(string name);
       case (name)
         "basic": return 11;
@@ -1415,6 +1649,8 @@ module qps_tb;
         "workload": return 22;
         "wr_stall_periodic": return 23;
         "stall_release": return 24;
+        "store_bound": return 25;
+        "fair_writer": return 26;
         default: return 0;
       endcase
     endfunction
@@ -1435,6 +1671,8 @@ module qps_tb;
         "workload": test_workload();
         "wr_stall_periodic": test_wr_stall_periodic();
         "stall_release": test_stall_release();
+        "store_bound": test_store_bound();
+        "fair_writer": test_fair_writer();
         default: ;
       endcase
     endtask
