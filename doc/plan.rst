@@ -237,7 +237,10 @@ are already past the stall, and the sender may send four more, so R = 4 + 2 +
 holds two or more chunks of *s*. The store gains at most one chunk at each
 edge, so it holds at most one chunk of *s* when ``dn_stall_r[s]`` raises the
 stall and exactly two when the backlog raises it. The store then holds at
-most 2 + 14 = 16 chunks of *s*, with no entry spare. A stall raised by a
+most 2 + 14 = 16 chunks of *s*, with no entry spare. The dispatcher and the
+slices stop one cycle inside the stall rule, so in the RTL a store of slice 0
+holds at most 15 chunks of a stream and a store of slices 1 to 3 at most 14,
+which the bench measures at the ports (``+test=store_bound``). A stall raised by a
 single stored chunk would stop the stream upstream each time the output stage
 stores one of its chunks in place of another stream's (*Jongsong-QPS
 interface*, Stall store), so one chunk is allowed without a stall.

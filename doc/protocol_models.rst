@@ -353,6 +353,7 @@ Every counterexample below is a case for the testbench.
      - One chunk of a stream stored behind another stream's turn, then
        ``wr_stall`` of that stream raised while it is sent every cycle, with
        the store assertion of every slice enabled.
+       (``+test=store_bound``)
    * - 5. Wait of a stored chunk under a fair writer
      - With ``WAIT_LIMIT`` = 33, slice 1 stores up to four chunks of each
        stream and slice 0 stores three of stream 0. The writer stalls both
@@ -364,6 +365,7 @@ Every counterexample below is a case for the testbench.
      - The wait is bounded, 34 edges in slice 0 and 7 in slice 1.
      - Stores filled in slices 2 and 3, then every stream stalled one cycle
        in four in the same phase. Every stored chunk reaches ``m_axis``.
+       (``+test=fair_writer``)
 
 Broken copies
 -------------
