@@ -112,6 +112,44 @@ Release 1.1 is not yet built: one `make signoff` from a fresh clone of the
 named commit, both levels under `--release`, is still to run. Release 1.0.1
 stays buildable from commit `9afa5ac`.
 
+## Flow control after release 1.1
+
+The commits after `a199ef5` change the flow control of both levels
+(`qps_stall_buffer`, `qps_dispatcher` and `qps_top`) and its documents. These
+changes have not been laid out yet, so no release holds them, and the figures
+of this section come from RTL runs.
+
+- A stream that the writer stalled one cycle in every 4 to 15 got no chunk
+  out while the other streams filled the chain. Its stored chunks could
+  leave a slice only through a free slot that reached the slice in a cycle in
+  which the stream was not blocked, and the dispatcher sent free turns only
+  after eight quiet `wr_stall` samples. Now, while any stream is ready in a
+  slice, every slot carries a stored chunk and the arriving chunk is stored
+  in its place, streams that waited blocked go first, and the dispatcher
+  sends no free turns but gives a claim to a held stream that it passes over
+  (`doc/interface.rst`, Stall store and Dispatcher).
+- `up_stall` of a slice is loaded with `dn_stall` or a backlog of two or
+  more, and no longer holds the two cycles of stall history. After the
+  writer releases a stream, its first chunk leaves `m_axis` 54 cycles later,
+  not 62. The store bound becomes 2 + 14 = 16 (`doc/plan.rst`, Stall
+  budget), and the bench measures at most 15 and 14 at the ports.
+- New bench cases, each failing on the RTL of `a199ef5` where it tests the
+  fault: `wr_stall_periodic` (`make stall-periodic-bench`, stream 2 stalled
+  one cycle in every P for P = 4 to 24: 711 to 783 chunks in each 6,000-cycle
+  window and a longest wait of 35 to 75 cycles, where the old RTL gave none
+  for P = 4 to 13 and 15), `stall_release`, `store_bound` and `fair_writer`.
+  The lead-cycle checker asserts the store's round-robin bound
+  (`lead_store_wait`).
+- `signoff run --only lock,design,bench,coverage,mutants` passes at both
+  levels on this RTL: mutants 30 of 30 and 19 of 20 (top), 28 of 30 and 20
+  of 20 (slice), 100% of lines and branches. The Murphi models follow the
+  new rules and pass (`doc/protocol_models.rst`).
+- CI's placement of the slice with this RTL (fresh clone of `ae426a3`)
+  gives setup -6.7 ps with ideal clocks, on a path from the stall buffer's
+  backlog to a register file's read address, against -5.6 ps for the
+  release's RTL (`runs/spares_01_development.rst`). Whether the slice closes
+  is for its layout to show.
+
 ## Targets and results
 
 Figures are those of the clean build (commit `e3fafcd`) unless a row names
@@ -220,13 +258,14 @@ SIGNOFF PASS signs a level off. `make model` also needs Debian's `rumur`.
 | `make views` | the hand-off views of both levels from their final products, into `build/<level>/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode (`make views-check`, `make model-check` read and check them) |
 | `make spares-check` | the spare cells of both final databases against the plan: count by type, reach, tied inputs, open outputs, and places and masters unchanged since the spare stage (part of `make signoff`; its bad case is in `make checks-cases`) |
 | `make slice-eco-metal [SLICE_ECO_EDITS=FILE]` | a metal-only ECO of the final slice from an edit file of spare connections (default `tests/cases/eco_hold_buffer.eco`), into `build/qps_slice_eco/`; judged by `signoff run signoff/qps_slice_eco.toml -D layout=qps_slice_eco` |
-| `make lead-cycle-bench`, `make lead-cycle-case` | the lead-cycle assertions on the RTL, and their bad cases |
+| `make lead-cycle-bench`, `make lead-cycle-case` | the lead-cycle and store round-robin assertions on the RTL in every bench run, and their bad cases |
+| `make stall-periodic-bench` | the periodic writer stall (stream 2 stalled one cycle in every P, P = 4 to 24, 6,000 cycles counted for each) on the RTL with the lead-cycle checker, about 150,000 cycles (in CI and `make signoff`) |
 | `make atpg` | stuck-at ATPG of both levels' final netlists and the slice's pattern simulation through its chains; builds its engine into `build/tools` with cargo when missing (outside CI) |
 | `make atpg-top-sim` | three of the top's patterns through the chains of the top and its slices, and the same with one expected bit inverted, which must fail (outside `make signoff`; 2 h 3 min for three patterns with the flipped-bit case beside them, and 38 min for one, `runs/signoff_03_build_time.rst`) |
 | `make route-markers` | the slice's first detailed routing iteration again, with its violations sorted |
 | `make stage-times MAKE_LOG=FILE` | wall time and threads of every stage of a build |
 | `scripts/route_compare OUT LOG_A ODB_A LOG_B ODB_B` | two detailed routes of one database compared by DEF and by the violations of every iteration |
-| `make model` | the Murphi protocol models (outside CI) |
+| `make model` | the Murphi protocol models (outside CI; 147 s and 36 s at two threads, `doc/protocol_models.rst`) |
 
 Every stage writes its database under `build/`, and a stage is redone when
 the content of one of its inputs changes.
