@@ -291,6 +291,22 @@ diagnosis and the fix of each run.
      - not run
      - 0
      - 0 cells added, 3 nets rerouted, SIGNOFF PARTIAL with no failure
+   * - ``signoff_05_release_slice``, slice
+     - release build of 1.1, fresh clone of ``a199ef5``, ``signoff run -j 8 --release``
+     - +0.021 ps
+     - 0
+     - +3.9 ps
+     - 0
+     - 0
+     - cells 6,353.7 um2, SIGNOFF PASS, figures of ``spares_01_development``
+   * - ``signoff_05_release_slice``, top
+     - the same build, global route; detailed routing stopped
+     - +10.0 ps
+     - 0
+     - +15.9 ps
+     - 0
+     - not run
+     - build stopped for the session's time, no release of 1.1
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock

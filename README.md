@@ -108,9 +108,14 @@ added, 3 nets rerouted, the path's hold from +3.9 to +26.3 ps, and every
 check of the groups logic, timing, layout and decks passed, `[frozen]`
 among them (`runs/eco_01_rehearsal.rst`).
 
-Release 1.1 is not yet built: one `make signoff` from a fresh clone of the
-named commit, both levels under `--release`, is still to run. Release 1.0.1
-stays buildable from commit `9afa5ac`.
+Release 1.1 is not yet built. One `make signoff` from a fresh clone of
+`a199ef5` built the slice and signed it off under `--release` with every
+figure of the development build (SIGNOFF PASS, 29 checks), and the slice's
+ATPG and pattern simulation passed. The top was stopped in detailed routing:
+the machine took 2.1 times as long as the development build's for every
+slice stage, and the rest of the top would have ended after the session
+(`runs/signoff_05_release_slice.rst`). Release 1.0.1 stays buildable from
+commit `9afa5ac`.
 
 ## Flow control after release 1.1
 
@@ -189,8 +194,13 @@ applies:
 - The slice's hold margin is +1.1 ps at FF in its own run (+5.6 ps flat).
   With the spares (development build of 1.1) it is +3.9 ps, and the slice's
   setup margin is +0.021 ps, flat setup 0.0 ps.
-- Release 1.1 has had no release build; the figures with spares come from a
-  development build of stages run one by one.
+- Release 1.1 has had no whole release build. The slice's half of one
+  reproduced the development build; the top's figures with spares come
+  from the development build of stages run one by one.
+- The flow-control changes after `a199ef5` have been simulated and
+  model-checked but not laid out, so neither level's sign-off covers them.
+  The slice's worst path at placement with them runs from the stall
+  buffer's backlog to a register file's read address.
 - A Liberty arc has one table, so the slow views keep the late
   clock-to-output and the fast views the early one. Hold at SS at the top
   and across the top's outputs is therefore judged by sign-off and flat
