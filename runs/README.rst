@@ -307,6 +307,14 @@ diagnosis and the fix of each run.
      - 0
      - not run
      - build stopped for the session's time, no release of 1.1
+   * - ``stall_01_slice_grt``
+     - slice with the flow-control RTL of ``ae426a3``, global route
+     - +4.2 ps
+     - 0
+     - +3.1 ps
+     - 0
+     - not run
+     - cells 6,400.2 um2, 56.4%, 2,687 hold buffers
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock

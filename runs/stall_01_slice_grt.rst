@@ -1,0 +1,54 @@
+Stall 01: the slice with the flow-control changes, to global routing
+====================================================================
+
+The slice was built from a fresh clone of ``ae426a3`` (the RTL of ``HEAD``
+after release 1.1's commit ``a199ef5``: the stall store's exchange, the
+two-chunk ``up_stall`` and the dispatcher's claims) through placement by
+``make ci-flow early``, at ``nice`` 19 beside the release build of
+``signoff_05_release_slice``, and then alone to global routing. It was not
+routed in detail. The flow and its settings are those of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Stage
+     - This RTL
+     - Release RTL (``spares_01_development``)
+   * - ``3_3_place``, ideal clocks
+     - 30,809 cells (9,355 scan flip-flops), 52.2%, setup -6.7 ps,
+       hold -4.4 ps at FF
+     - 30,204 cells (9,347), 52.2%, setup -5.6 ps, hold -5.2 ps
+   * - ``4_2_cts_repair``
+     - setup +5.2 ps after repair, 2,687 hold buffers, 477.8 s
+     - 1,593 hold buffers, 333.8 s on a faster machine
+   * - ``5_1_grt``
+     - no overflow, setup +4.2 ps, hold +3.1 ps at FF, 35,247 cells of
+       6,400.2 um2, 56.4%
+     - no overflow, setup +5.1 ps, hold +1.2 ps, 34,820 cells of
+       6,353.7 um2, 56.3%
+
+After placement the worst path ran from ``stall_buffer/backlog[26]`` into the
+read address of ``data_store[0]``, through the ready, urgent and round-robin
+choice that the exchange added ahead of the store read::
+
+   Startpoint: stall_buffer/backlog[26]$_SDFFE_PP0P_
+   Endpoint: stall_buffer/data_store[0].store/regfile
+                                    -6.72   slack (VIOLATED)
+
+Repair after the tree cleared it. At global routing the worst paths are in
+the sorter and the aggregator, as with the release RTL::
+
+   Startpoint: sorter/second_keys[159]$_DFF_P_
+   Endpoint: sorter/data_out[68]$_DFF_P_
+                                     4.21   slack (MET)
+
+The hold repair inserted 2,687 buffers, 1,094 more than for the release
+RTL, and grew the cell area by 2.6% by its own count. The last endpoint it
+reports is a scan input (``filter/stream[2].field[6].high[21]/SI``). Where
+the extra buffers went was not analysed.
+The mean clock arrival at SS is 289.6 ps over 9,355 registers, with port
+registers -9.1 to +14.3 ps about it.
+
+Not run: detailed routing, the ECO stage, sign-off, and the top with the new
+dispatcher.

@@ -149,11 +149,13 @@ of this section come from RTL runs.
   levels on this RTL: mutants 30 of 30 and 19 of 20 (top), 28 of 30 and 20
   of 20 (slice), 100% of lines and branches. The Murphi models follow the
   new rules and pass (`doc/protocol_models.rst`).
-- CI's placement of the slice with this RTL (fresh clone of `ae426a3`)
-  gives setup -6.7 ps with ideal clocks, on a path from the stall buffer's
-  backlog to a register file's read address, against -5.6 ps for the
-  release's RTL (`runs/spares_01_development.rst`). Whether the slice closes
-  is for its layout to show.
+- The slice with this RTL, built from a fresh clone of `ae426a3` to global
+  routing, gives setup +4.2 ps and hold +3.1 ps at FF with no overflow,
+  against +5.1 ps and +1.2 ps for the release's RTL, with 2,687 hold buffers
+  against 1,593 (`runs/stall_01_slice_grt.rst`). After placement its worst
+  path ran from the stall buffer's backlog to a register file's read
+  address (-6.7 ps with ideal clocks), which repair after the tree cleared.
+  It was not routed in detail.
 
 ## Targets and results
 
@@ -199,8 +201,7 @@ applies:
   from the development build of stages run one by one.
 - The flow-control changes after `a199ef5` have been simulated and
   model-checked but not laid out, so neither level's sign-off covers them.
-  The slice's worst path at placement with them runs from the stall
-  buffer's backlog to a register file's read address.
+  The slice reached global routing with them (`runs/stall_01_slice_grt.rst`).
 - A Liberty arc has one table, so the slow views keep the late
   clock-to-output and the fast views the early one. Hold at SS at the top
   and across the top's outputs is therefore judged by sign-off and flat
