@@ -315,6 +315,14 @@ diagnosis and the fix of each run.
      - 0
      - not run
      - cells 6,400.2 um2, 56.4%, 2,687 hold buffers
+   * - ``stall_01_slice_grt``, top
+     - top with the new dispatcher, placement, early slice views
+     - +2.1 ps
+     - 0
+     - -15.7 ps
+     - not run
+     - not run
+     - queue read through the dispatcher, +98.7 ps with the release RTL
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock

@@ -1,5 +1,5 @@
-Stall 01: the slice with the flow-control changes, to global routing
-====================================================================
+Stall 01: the flow-control changes at placement and global routing
+===================================================================
 
 The slice was built from a fresh clone of ``ae426a3`` (the RTL of ``HEAD``
 after release 1.1's commit ``a199ef5``: the stall store's exchange, the
@@ -50,5 +50,29 @@ the extra buffers went was not analysed.
 The mean clock arrival at SS is 289.6 ps over 9,355 registers, with port
 registers -9.1 to +14.3 ps about it.
 
-Not run: detailed routing, the ECO stage, sign-off, and the top with the new
-dispatcher.
+The top
+-------
+
+The top was placed with the new dispatcher, against the slice views that
+``make early`` writes from the placed slice. Its setup margin at placement
+fell from +98.7 ps (release RTL, ``signoff_05_release_slice``) to +2.1 ps,
+on the queue read: from the ingress queue's occupancy through the
+dispatcher's eligible, claim and round-robin choice to the address of the
+metadata register file, ten cells of the dispatcher::
+
+   Startpoint: u_ingress_queue/occupancy[16]$_SDFF_PN0_
+   Endpoint: u_ingress_queue/u_meta_ram/regfile
+                                     2.10   slack (MET)
+
+The claim adds a choice between two candidate sets ahead of the round
+robin, and the read address leaves the dispatcher in the cycle of its
+choice. The tree step then stopped on the clock net to the slices::
+
+   [ERROR RSZ-0090] Max transition time from SDC is 320.000ps. Best achievable transition time is 1436.240ps with a load of 2332.80fF
+
+The early views give each slice's ``clk`` pin the load of every flip-flop
+before the slice's own tree, so the top's tree is built only with the final
+views, as ``make signoff`` does. The top was not taken further.
+
+Not run: the slice's detailed routing, its ECO stage and sign-off, and the
+top beyond placement.
