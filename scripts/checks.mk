@@ -16,6 +16,23 @@ scan-shift:
 flat-timing:
 	FLAT_OUT=$(CHECKS)/flat_timing timeout 7200 sta -no_init -exit scripts/flat_timing.tcl
 
+# scan_en to every SE pin at SS and FF, the slice alone and the top flat, after
+# the bad case with one SE pin of the slice tied low
+.PHONY: scan-enable-delay
+SCAN_ENABLE := $(CHECKS)/scan_enable
+scan-enable-delay:
+	mkdir -p $(SCAN_ENABLE)/tied/qps_slice/layout
+	ln -sfn $(abspath $(BUILD)/signoff/qps_slice/parasitics) $(SCAN_ENABLE)/tied/qps_slice/parasitics
+	tclsh tests/cases/scan_enable_tied/tie_se.tcl $(BUILD)/signoff/qps_slice/layout/final.v \
+		$(SCAN_ENABLE)/tied/qps_slice/layout/final.v $(SCAN_ENABLE)/tied/instance.txt > $(SCAN_ENABLE)/tied.log
+	! SCAN_EN_OUT=$(SCAN_ENABLE)/tied SCAN_EN_LEVELS=slice SCAN_EN_CORNERS=ss SCAN_EN_SLICE=$(SCAN_ENABLE)/tied/qps_slice \
+		sta -no_init -exit scripts/scan_enable_delay.tcl >> $(SCAN_ENABLE)/tied.log 2>&1
+	test $$(grep -c '^FAIL' $(SCAN_ENABLE)/tied.log) -eq 1
+	grep '^FAIL slice ss flip-flops: ' $(SCAN_ENABLE)/tied.log
+	grep -Fx "  unreached: $$(cat $(SCAN_ENABLE)/tied/instance.txt)/SE" $(SCAN_ENABLE)/tied/slice_ss.log
+	SCAN_EN_OUT=$(SCAN_ENABLE) SCAN_EN_SLICE=$(BUILD)/signoff/qps_slice SCAN_EN_TOP=$(BUILD)/signoff/qps_top \
+		timeout 7200 sta -no_init -exit scripts/scan_enable_delay.tcl
+
 targets:
 	TARGETS_OUT=$(CHECKS)/targets timeout 3600 openroad -no_init -exit scripts/targets.tcl
 

@@ -202,6 +202,12 @@ applies:
 - Release 1.1 has had no whole release build. The slice's half of one
   reproduced the development build; the top's figures with spares come
   from the development build of stages run one by one.
+- `scan_en` has been measured only in the slice of `a199ef5`: at SS its
+  edges reach the 9,299 flip-flop SE pins 52.8 to 1,784.6 ps after the port
+  and the 176 clock gates 244.2 to 1,258.6 ps after it, at FF 25.6 to
+  1,224.1 ps and 164.7 to 828.3 ps (`runs/scan_01_enable_delay.rst`). The
+  top has not been measured flat, so `doc/integration.rst` (Scan) gives no
+  figure yet.
 - The flow-control changes after `a199ef5` have been simulated and
   model-checked but not laid out, so neither level's sign-off covers them.
   The slice reached global routing with them (`runs/stall_01_slice_grt.rst`).
@@ -273,6 +279,7 @@ SIGNOFF PASS signs a level off. `make model` also needs Debian's `rumur`.
 | `make spares-check` | the spare cells of both final databases against the plan: count by type, reach, tied inputs, open outputs, and places and masters unchanged since the spare stage (part of `make signoff`; its bad case is in `make checks-cases`) |
 | `make slice-eco-metal [SLICE_ECO_EDITS=FILE]` | a metal-only ECO of the final slice from an edit file of spare connections (default `tests/cases/eco_hold_buffer.eco`), into `build/qps_slice_eco/`; judged by `signoff run signoff/qps_slice_eco.toml -D layout=qps_slice_eco` |
 | `make lead-cycle-bench`, `make lead-cycle-case` | the lead-cycle and store round-robin assertions on the RTL in every bench run, and their bad cases |
+| `make scan-enable-delay` | the arrival of each `scan_en` edge at every SE pin of the scan flip-flops and clock gates, at SS and FF, for the slice and for the top flat with its slices, from the sign-off netlists and parasitics, after its bad case (one SE pin tied low) has failed it (part of `make signoff`, after the top's sign-off run) |
 | `make stall-periodic-bench` | the periodic writer stall (stream 2 stalled one cycle in every P, P = 4 to 24, 6,000 cycles counted for each) on the RTL with the lead-cycle checker, about 150,000 cycles (in CI and `make signoff`) |
 | `make atpg` | stuck-at ATPG of both levels' final netlists and the slice's pattern simulation through its chains; builds its engine into `build/tools` with cargo when missing (outside CI) |
 | `make atpg-top-sim` | three of the top's patterns through the chains of the top and its slices, and the same with one expected bit inverted, which must fail (outside `make signoff`; 2 h 3 min for three patterns with the flipped-bit case beside them, and 38 min for one, `runs/signoff_03_build_time.rst`) |
