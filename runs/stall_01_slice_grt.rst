@@ -30,7 +30,7 @@ routed in detail. The flow and its settings are those of the release.
 
 The floorplan sizes the die from the synthesized cells, so the slice grows
 from 122.742 x 120.690 um (14,814 um2) to 123.012 x 120.960 um (14,880 um2),
-within its limit of 15,300 um2, and the top's floorplan moves with it.
+within its limit of 15,300 um2. The top was placed with the larger slice's early view.
 
 After placement the worst path ran from ``stall_buffer/backlog[26]`` into the
 read address of ``data_store[0]``, through the ready, urgent and round-robin
