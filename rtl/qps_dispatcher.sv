@@ -37,10 +37,9 @@ module qps_dispatcher (
   logic [7:0] eligible;
   logic [7:0] passed;
   logic [7:0] claim;
-  logic [7:0] candidate;
   logic [7:0] priority_mask;
-  logic [7:0] upper;
-  logic [7:0] pool;
+  logic [7:0] claim_upper;
+  logic [7:0] eligible_upper;
   logic [7:0] chosen;
   logic [7:0] below;
   logic [7:0] scanned;
@@ -49,12 +48,17 @@ module qps_dispatcher (
   // A stream whose turn came while slice 0 held it claims the next slot it can
   // take. Without the claim, a stream held in a fixed phase of the rotation can
   // miss its turn every time.
+  // The four candidate sets are searched side by side and the first that is
+  // not empty wins, which keeps the choice off a chain of muxes into the
+  // queue's read address.
   assign eligible = ready & ~held;
   assign claim = eligible & passed;
-  assign candidate = (claim != 8'd0) ? claim : eligible;
-  assign upper = candidate & priority_mask;
-  assign pool = (upper != 8'd0) ? upper : candidate;
-  assign chosen = pool & (~pool + 8'd1);
+  assign claim_upper = claim & priority_mask;
+  assign eligible_upper = eligible & priority_mask;
+  assign chosen = (claim_upper != 8'd0) ? claim_upper & (~claim_upper + 8'd1) :
+                  (claim != 8'd0) ? claim & (~claim + 8'd1) :
+                  (eligible_upper != 8'd0) ? eligible_upper & (~eligible_upper + 8'd1) :
+                  eligible & (~eligible + 8'd1);
   assign below = chosen - 8'd1;
   assign scanned = ((chosen & priority_mask) != 8'd0) ? (priority_mask & below) : (priority_mask | below);
 

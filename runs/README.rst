@@ -323,6 +323,14 @@ diagnosis and the fix of each run.
      - not run
      - not run
      - queue read through the dispatcher, +98.7 ps with the release RTL
+   * - ``stall_01_slice_grt``, top again
+     - the dispatcher's choice as four sets side by side, placement
+     - +25.5 ps
+     - 0
+     - -15.9 ps
+     - not run
+     - not run
+     - the same queue read path, proved equal to the first form
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock

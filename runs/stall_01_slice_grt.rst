@@ -68,9 +68,21 @@ metadata register file, ten cells of the dispatcher::
    Endpoint: u_ingress_queue/u_meta_ram/regfile
                                      2.10   slack (MET)
 
-The claim adds a choice between two candidate sets ahead of the round
+The claim had added a choice between two candidate sets ahead of the round
 robin, and the read address leaves the dispatcher in the cycle of its
-choice. The tree step then stopped on the clock net to the slices::
+choice. The choice was then written as four candidate sets searched side by
+side (claims above the pointer, claims, eligible streams above the pointer,
+eligible streams), the first that is not empty winning. Yosys proved the two
+forms equal (``equiv_make``, ``equiv_simple -seq 3``, ``equiv_induct``: 641
+of 641 cells), and a copy with the first two sets swapped failed (9
+unproven). Placed again, the top keeps +25.5 ps on the same path::
+
+   Startpoint: u_ingress_queue/occupancy[20]$_SDFF_PN0_
+   Endpoint: u_ingress_queue/u_meta_ram/regfile
+                                    25.49   slack (MET)
+
+With the first form, the tree step stopped on the clock net to the
+slices::
 
    [ERROR RSZ-0090] Max transition time from SDC is 320.000ps. Best achievable transition time is 1436.240ps with a load of 2332.80fF
 

@@ -155,10 +155,11 @@ of this section come from RTL runs.
   against 1,593 (`runs/stall_01_slice_grt.rst`). After placement its worst
   path ran from the stall buffer's backlog to a register file's read
   address (-6.7 ps with ideal clocks), which repair after the tree cleared.
-  It was not routed in detail. The top placed with the new dispatcher
-  keeps +2.1 ps on the queue read (occupancy, dispatcher choice, register
-  file address), where the release RTL keeps +98.7 ps, so the claim logic
-  may need a register stage of its own before the layout.
+  It was not routed in detail. The top placed with the new dispatcher kept
+  +2.1 ps on the queue read (occupancy, dispatcher choice, register file
+  address), where the release RTL keeps +98.7 ps. With the choice written
+  as four candidate sets searched side by side, which Yosys proved equal,
+  it keeps +25.5 ps.
 
 ## Targets and results
 
