@@ -41,10 +41,13 @@ fixed in the plan, and no requirement was eased. Bench runs are plusargs of
        got no free turn, and held the command's footer until the other
        streams paused.
      - high
-     - ``up_stall[s]`` is high while ``dn_stall[s]`` is high or the store
-       holds any chunk of *s*.
+     - While any stream is ready in a slice, every slot carries a stored
+       chunk, so a backlog of one leaves without a free slot.
+       ``up_stall[s]`` is high while ``dn_stall_r[s]`` is high or the store
+       holds two or more chunks of *s* (*Jongsong-QPS interface*, Stall
+       store).
      - ``model/murphi/chain.m`` (bound on the wait of a held chunk),
-       ``+test=wr_stall_long``
+       ``+test=wr_stall_long``, ``+test=wr_stall_periodic``
    * - R4
      - With one stream stalled by the writer for 100 cycles, a slice refilled
        free slots with that stream while the next slice held it, and the next

@@ -278,7 +278,7 @@ SIGNOFF PASS signs a level off. `make model` also needs Debian's `rumur`.
 | `make signoff` | every level from a clean checkout to GDS, both `signoff` runs with `--release` (the release bars, figures compared with `runs/signoff.csv`), the project's own checks, the peak-workload tables, the IR maps, the hand-off views and their checks, the stuck-at ATPG and the layout pictures (`scripts/signoff_build`); each step is timed with its threads into `build/signoff/times.txt`, and the whole build into `build/signoff/build_time.txt` |
 | `make views` | the hand-off views of both levels from their final products, into `build/<level>/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode (`make views-check`, `make model-check` read and check them) |
 | `make spares-check` | the spare cells of both final databases against the plan: count by type, reach, tied inputs, open outputs, and places and masters unchanged since the spare stage (part of `make signoff`; its bad case is in `make checks-cases`) |
-| `make slice-eco-metal [SLICE_ECO_EDITS=FILE]` | a metal-only ECO of the final slice from an edit file of spare connections (default `tests/cases/eco_hold_buffer.eco`), into `build/qps_slice_eco/`; judged by `signoff run signoff/qps_slice_eco.toml -D layout=qps_slice_eco` |
+| `make slice-eco-metal [SLICE_ECO_EDITS=FILE]` | a metal-only ECO of the final slice from an edit file of spare connections, into `build/qps_slice_eco/`; judged by `signoff run signoff/qps_slice_eco.toml -D layout=qps_slice_eco`. The default edit file, `tests/cases/eco_hold_buffer.eco`, is the rehearsal's: it names cells and nets of the slice laid out before the flow-control change and runs at commit `381dba5`, where it was rehearsed (`runs/eco_01_rehearsal.rst`); it is outside CI and `make signoff` |
 | `make lead-cycle-bench`, `make lead-cycle-case` | the lead-cycle and store round-robin assertions on the RTL in every bench run, and their bad cases |
 | `make scan-enable-delay` | the arrival of each `scan_en` edge at every SE pin of the scan flip-flops and clock gates, at SS and FF, for the slice and for the top flat with its slices, from the sign-off netlists and parasitics, after its bad case (one SE pin tied low) has failed it (part of `make signoff`, after the top's sign-off run) |
 | `make stall-periodic-bench` | the periodic writer stall (stream 2 stalled one cycle in every P, P = 4 to 24, 6,000 cycles counted for each) on the RTL with the lead-cycle checker, about 150,000 cycles (in CI and `make signoff`) |
