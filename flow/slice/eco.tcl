@@ -146,6 +146,71 @@ foreach name [dict keys $outputs] {
 }
 puts "eco: hold, $swapped cells slowed"
 
+# hold that no data cell can mend: an input port's path whose only cell is its
+# port buffer, already the slowest flavor. The leaf buffer that clocks the
+# capturing flip-flop takes its next faster flavor (RVT to LVT, LVT to SLVT),
+# so that the capture edge comes earlier. The swap stays only if no worst
+# slack of setup at SS or of hold at SS and FF ends lower than before it and
+# below zero, since the leaf's other flip-flops capture and launch earlier too.
+proc worst_slacks {} {
+  set slacks {}
+  foreach {corner side} {ss max ss min ff min} {
+    lappend slacks [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+  }
+  return $slacks
+}
+proc slack_list {slacks} {
+  return [join [lmap slack $slacks {format %.1f $slack}] /]
+}
+proc swap_faster {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(R|L)$} $master -> stem flavor]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${stem}_[expr {$flavor eq "R" ? "L" : "SL"}]]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  $inst swapMaster $twin
+  return $master
+}
+set leaves {}
+foreach path [find_timing_paths -scenes ff -path_delay min -slack_max 0 -group_path_count 100 \
+  -endpoint_path_count 1] {
+  set flop [get_cells -of_objects [get_property $path endpoint]]
+  set clock_pin [get_pins -quiet -of_objects $flop -filter "is_clock"]
+  if {[llength $clock_pin] != 1} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"] {
+    dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set kept 0
+foreach name [dict keys $leaves] {
+  set before [worst_slacks]
+  set inst [db_inst $name]
+  set master [swap_faster $inst]
+  if {$master eq ""} {
+    continue
+  }
+  set after [worst_slacks]
+  set worse 0
+  foreach old_slack $before new_slack $after {
+    if {$new_slack < 0 && $new_slack < $old_slack} {
+      set worse 1
+    }
+  }
+  if {$worse} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts "eco: [$inst getName] stays $master, SS setup, SS hold, FF hold [slack_list $before] would become [slack_list $after] ps"
+  } else {
+    puts "eco: [$inst getName] $master to [[$inst getMaster] getName], SS setup, SS hold, FF hold [slack_list $before] to [slack_list $after] ps"
+    incr kept
+  }
+}
+puts "eco: hold at the capture clock, [dict size $leaves] leaf buffers, $kept swapped"
+
 # nothing moved
 foreach inst [$block getInsts] {
   if {[dict get $places [$inst getName]] ne [list [$inst getLocation] [$inst getOrient]]} {
