@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 BUILD := build
 LEVELS := qps_slice qps_top
 
-.PHONY: all bench model ci ci-flow early signoff views clean
+.PHONY: all bench model ci ci-flow early signoff signoff-record views clean
 
 all: slice-place top-place
 
@@ -55,4 +55,10 @@ ci-flow: slice-place slice-check slice-check-cases
 signoff:
 	mkdir -p $(BUILD)/signoff
 	/usr/bin/time -f "make_signoff %e s %M kB" -o $(BUILD)/signoff/build_time.txt scripts/signoff_build $(BUILD)
+	cat $(BUILD)/signoff/build_time.txt
+
+# the same with each sign-off run writing its figures into runs/signoff.csv
+signoff-record:
+	mkdir -p $(BUILD)/signoff
+	/usr/bin/time -f "make_signoff %e s %M kB" -o $(BUILD)/signoff/build_time.txt scripts/signoff_build $(BUILD) --record
 	cat $(BUILD)/signoff/build_time.txt
