@@ -60,7 +60,10 @@ repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
 # Only new and resized cells move: every other cell is locked while the new
 # ones are legalized. Left free, legalization moved enough cells to touch
-# 2,735 nets, and the incremental router lost pins on many of them.
+# 2,735 nets, and the incremental router lost pins on many of them. The new
+# and resized cells keep two free sites on each side. Without them the router
+# stopped on a flip-flop's SI pin that had no access point once the repair's
+# 94 cells were placed (DRT-1231).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -68,6 +71,8 @@ foreach inst [$block getInsts] {
       && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {![$inst isFixed]} {
+    dpl::set_padding_inst $inst 2 2
   }
 }
 detailed_placement -max_displacement $legal_reach
