@@ -74,243 +74,243 @@ workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 sources.VDD = [
-  ["M6", 7.182, 3.057], ["M6", 12.582, 3.057], ["M6", 17.982, 3.057], ["M6", 23.382, 3.057],
-  ["M6", 28.782, 3.057], ["M6", 34.182, 3.057], ["M6", 39.582, 3.057], ["M6", 44.982, 3.057],
-  ["M6", 50.382, 3.057], ["M6", 55.782, 3.057], ["M6", 61.182, 3.057], ["M6", 66.582, 3.057],
-  ["M6", 71.982, 3.057], ["M6", 77.382, 3.057], ["M6", 82.782, 3.057], ["M6", 88.182, 3.057],
-  ["M6", 93.582, 3.057], ["M6", 98.982, 3.057], ["M6", 104.382, 3.057], ["M6", 109.782, 3.057],
-  ["M6", 115.182, 3.057], ["M6", 7.182, 8.457], ["M6", 12.582, 8.457], ["M6", 17.982, 8.457],
-  ["M6", 23.382, 8.457], ["M6", 28.782, 8.457], ["M6", 34.182, 8.457], ["M6", 39.582, 8.457],
-  ["M6", 44.982, 8.457], ["M6", 50.382, 8.457], ["M6", 55.782, 8.457], ["M6", 61.182, 8.457],
-  ["M6", 66.582, 8.457], ["M6", 71.982, 8.457], ["M6", 77.382, 8.457], ["M6", 82.782, 8.457],
-  ["M6", 88.182, 8.457], ["M6", 93.582, 8.457], ["M6", 98.982, 8.457], ["M6", 104.382, 8.457],
-  ["M6", 109.782, 8.457], ["M6", 115.182, 8.457], ["M6", 7.182, 13.857], ["M6", 12.582, 13.857],
-  ["M6", 17.982, 13.857], ["M6", 23.382, 13.857], ["M6", 28.782, 13.857], ["M6", 34.182, 13.857],
-  ["M6", 39.582, 13.857], ["M6", 44.982, 13.857], ["M6", 50.382, 13.857], ["M6", 55.782, 13.857],
-  ["M6", 61.182, 13.857], ["M6", 66.582, 13.857], ["M6", 71.982, 13.857], ["M6", 77.382, 13.857],
-  ["M6", 82.782, 13.857], ["M6", 88.182, 13.857], ["M6", 93.582, 13.857], ["M6", 98.982, 13.857],
-  ["M6", 104.382, 13.857], ["M6", 109.782, 13.857], ["M6", 115.182, 13.857], ["M6", 7.182, 19.257],
-  ["M6", 12.582, 19.257], ["M6", 17.982, 19.257], ["M6", 23.382, 19.257], ["M6", 28.782, 19.257],
-  ["M6", 34.182, 19.257], ["M6", 39.582, 19.257], ["M6", 44.982, 19.257], ["M6", 50.382, 19.257],
-  ["M6", 55.782, 19.257], ["M6", 61.182, 19.257], ["M6", 66.582, 19.257], ["M6", 71.982, 19.257],
-  ["M6", 77.382, 19.257], ["M6", 82.782, 19.257], ["M6", 88.182, 19.257], ["M6", 93.582, 19.257],
-  ["M6", 98.982, 19.257], ["M6", 104.382, 19.257], ["M6", 109.782, 19.257], ["M6", 115.182, 19.257],
-  ["M6", 7.182, 24.657], ["M6", 12.582, 24.657], ["M6", 17.982, 24.657], ["M6", 23.382, 24.657],
-  ["M6", 28.782, 24.657], ["M6", 34.182, 24.657], ["M6", 39.582, 24.657], ["M6", 44.982, 24.657],
-  ["M6", 50.382, 24.657], ["M6", 55.782, 24.657], ["M6", 61.182, 24.657], ["M6", 66.582, 24.657],
-  ["M6", 71.982, 24.657], ["M6", 77.382, 24.657], ["M6", 82.782, 24.657], ["M6", 88.182, 24.657],
-  ["M6", 93.582, 24.657], ["M6", 98.982, 24.657], ["M6", 104.382, 24.657], ["M6", 109.782, 24.657],
-  ["M6", 115.182, 24.657], ["M6", 7.182, 30.057], ["M6", 12.582, 30.057], ["M6", 17.982, 30.057],
-  ["M6", 23.382, 30.057], ["M6", 28.782, 30.057], ["M6", 34.182, 30.057], ["M6", 39.582, 30.057],
-  ["M6", 44.982, 30.057], ["M6", 50.382, 30.057], ["M6", 55.782, 30.057], ["M6", 61.182, 30.057],
-  ["M6", 66.582, 30.057], ["M6", 71.982, 30.057], ["M6", 77.382, 30.057], ["M6", 82.782, 30.057],
-  ["M6", 88.182, 30.057], ["M6", 93.582, 30.057], ["M6", 98.982, 30.057], ["M6", 104.382, 30.057],
-  ["M6", 109.782, 30.057], ["M6", 115.182, 30.057], ["M6", 7.182, 35.457], ["M6", 12.582, 35.457],
-  ["M6", 17.982, 35.457], ["M6", 23.382, 35.457], ["M6", 28.782, 35.457], ["M6", 34.182, 35.457],
-  ["M6", 39.582, 35.457], ["M6", 44.982, 35.457], ["M6", 50.382, 35.457], ["M6", 55.782, 35.457],
-  ["M6", 61.182, 35.457], ["M6", 66.582, 35.457], ["M6", 71.982, 35.457], ["M6", 77.382, 35.457],
-  ["M6", 82.782, 35.457], ["M6", 88.182, 35.457], ["M6", 93.582, 35.457], ["M6", 98.982, 35.457],
-  ["M6", 104.382, 35.457], ["M6", 109.782, 35.457], ["M6", 115.182, 35.457], ["M6", 7.182, 40.857],
-  ["M6", 12.582, 40.857], ["M6", 17.982, 40.857], ["M6", 23.382, 40.857], ["M6", 28.782, 40.857],
-  ["M6", 34.182, 40.857], ["M6", 39.582, 40.857], ["M6", 44.982, 40.857], ["M6", 50.382, 40.857],
-  ["M6", 55.782, 40.857], ["M6", 61.182, 40.857], ["M6", 66.582, 40.857], ["M6", 71.982, 40.857],
-  ["M6", 77.382, 40.857], ["M6", 82.782, 40.857], ["M6", 88.182, 40.857], ["M6", 93.582, 40.857],
-  ["M6", 98.982, 40.857], ["M6", 104.382, 40.857], ["M6", 109.782, 40.857], ["M6", 115.182, 40.857],
-  ["M6", 7.182, 46.257], ["M6", 12.582, 46.257], ["M6", 17.982, 46.257], ["M6", 23.382, 46.257],
-  ["M6", 28.782, 46.257], ["M6", 34.182, 46.257], ["M6", 39.582, 46.257], ["M6", 44.982, 46.257],
-  ["M6", 50.382, 46.257], ["M6", 55.782, 46.257], ["M6", 61.182, 46.257], ["M6", 66.582, 46.257],
-  ["M6", 71.982, 46.257], ["M6", 77.382, 46.257], ["M6", 82.782, 46.257], ["M6", 88.182, 46.257],
-  ["M6", 93.582, 46.257], ["M6", 98.982, 46.257], ["M6", 104.382, 46.257], ["M6", 109.782, 46.257],
-  ["M6", 115.182, 46.257], ["M6", 7.182, 51.657], ["M6", 12.582, 51.657], ["M6", 17.982, 51.657],
-  ["M6", 23.382, 51.657], ["M6", 28.782, 51.657], ["M6", 34.182, 51.657], ["M6", 39.582, 51.657],
-  ["M6", 44.982, 51.657], ["M6", 50.382, 51.657], ["M6", 55.782, 51.657], ["M6", 61.182, 51.657],
-  ["M6", 66.582, 51.657], ["M6", 71.982, 51.657], ["M6", 77.382, 51.657], ["M6", 82.782, 51.657],
-  ["M6", 88.182, 51.657], ["M6", 93.582, 51.657], ["M6", 98.982, 51.657], ["M6", 104.382, 51.657],
-  ["M6", 109.782, 51.657], ["M6", 115.182, 51.657], ["M6", 7.182, 57.057], ["M6", 12.582, 57.057],
-  ["M6", 17.982, 57.057], ["M6", 23.382, 57.057], ["M6", 28.782, 57.057], ["M6", 34.182, 57.057],
-  ["M6", 39.582, 57.057], ["M6", 44.982, 57.057], ["M6", 50.382, 57.057], ["M6", 55.782, 57.057],
-  ["M6", 61.182, 57.057], ["M6", 66.582, 57.057], ["M6", 71.982, 57.057], ["M6", 77.382, 57.057],
-  ["M6", 82.782, 57.057], ["M6", 88.182, 57.057], ["M6", 93.582, 57.057], ["M6", 98.982, 57.057],
-  ["M6", 104.382, 57.057], ["M6", 109.782, 57.057], ["M6", 115.182, 57.057], ["M6", 7.182, 62.457],
-  ["M6", 12.582, 62.457], ["M6", 17.982, 62.457], ["M6", 23.382, 62.457], ["M6", 28.782, 62.457],
-  ["M6", 34.182, 62.457], ["M6", 39.582, 62.457], ["M6", 44.982, 62.457], ["M6", 50.382, 62.457],
-  ["M6", 55.782, 62.457], ["M6", 61.182, 62.457], ["M6", 66.582, 62.457], ["M6", 71.982, 62.457],
-  ["M6", 77.382, 62.457], ["M6", 82.782, 62.457], ["M6", 88.182, 62.457], ["M6", 93.582, 62.457],
-  ["M6", 98.982, 62.457], ["M6", 104.382, 62.457], ["M6", 109.782, 62.457], ["M6", 115.182, 62.457],
-  ["M6", 7.182, 67.857], ["M6", 12.582, 67.857], ["M6", 17.982, 67.857], ["M6", 23.382, 67.857],
-  ["M6", 28.782, 67.857], ["M6", 34.182, 67.857], ["M6", 39.582, 67.857], ["M6", 44.982, 67.857],
-  ["M6", 50.382, 67.857], ["M6", 55.782, 67.857], ["M6", 61.182, 67.857], ["M6", 66.582, 67.857],
-  ["M6", 71.982, 67.857], ["M6", 77.382, 67.857], ["M6", 82.782, 67.857], ["M6", 88.182, 67.857],
-  ["M6", 93.582, 67.857], ["M6", 98.982, 67.857], ["M6", 104.382, 67.857], ["M6", 109.782, 67.857],
-  ["M6", 115.182, 67.857], ["M6", 7.182, 73.257], ["M6", 12.582, 73.257], ["M6", 17.982, 73.257],
-  ["M6", 23.382, 73.257], ["M6", 28.782, 73.257], ["M6", 34.182, 73.257], ["M6", 39.582, 73.257],
-  ["M6", 44.982, 73.257], ["M6", 50.382, 73.257], ["M6", 55.782, 73.257], ["M6", 61.182, 73.257],
-  ["M6", 66.582, 73.257], ["M6", 71.982, 73.257], ["M6", 77.382, 73.257], ["M6", 82.782, 73.257],
-  ["M6", 88.182, 73.257], ["M6", 93.582, 73.257], ["M6", 98.982, 73.257], ["M6", 104.382, 73.257],
-  ["M6", 109.782, 73.257], ["M6", 115.182, 73.257], ["M6", 7.182, 78.657], ["M6", 12.582, 78.657],
-  ["M6", 17.982, 78.657], ["M6", 23.382, 78.657], ["M6", 28.782, 78.657], ["M6", 34.182, 78.657],
-  ["M6", 39.582, 78.657], ["M6", 44.982, 78.657], ["M6", 50.382, 78.657], ["M6", 55.782, 78.657],
-  ["M6", 61.182, 78.657], ["M6", 66.582, 78.657], ["M6", 71.982, 78.657], ["M6", 77.382, 78.657],
-  ["M6", 82.782, 78.657], ["M6", 88.182, 78.657], ["M6", 93.582, 78.657], ["M6", 98.982, 78.657],
-  ["M6", 104.382, 78.657], ["M6", 109.782, 78.657], ["M6", 115.182, 78.657], ["M6", 7.182, 84.057],
-  ["M6", 12.582, 84.057], ["M6", 17.982, 84.057], ["M6", 23.382, 84.057], ["M6", 28.782, 84.057],
-  ["M6", 34.182, 84.057], ["M6", 39.582, 84.057], ["M6", 44.982, 84.057], ["M6", 50.382, 84.057],
-  ["M6", 55.782, 84.057], ["M6", 61.182, 84.057], ["M6", 66.582, 84.057], ["M6", 71.982, 84.057],
-  ["M6", 77.382, 84.057], ["M6", 82.782, 84.057], ["M6", 88.182, 84.057], ["M6", 93.582, 84.057],
-  ["M6", 98.982, 84.057], ["M6", 104.382, 84.057], ["M6", 109.782, 84.057], ["M6", 115.182, 84.057],
-  ["M6", 7.182, 89.457], ["M6", 12.582, 89.457], ["M6", 17.982, 89.457], ["M6", 23.382, 89.457],
-  ["M6", 28.782, 89.457], ["M6", 34.182, 89.457], ["M6", 39.582, 89.457], ["M6", 44.982, 89.457],
-  ["M6", 50.382, 89.457], ["M6", 55.782, 89.457], ["M6", 61.182, 89.457], ["M6", 66.582, 89.457],
-  ["M6", 71.982, 89.457], ["M6", 77.382, 89.457], ["M6", 82.782, 89.457], ["M6", 88.182, 89.457],
-  ["M6", 93.582, 89.457], ["M6", 98.982, 89.457], ["M6", 104.382, 89.457], ["M6", 109.782, 89.457],
-  ["M6", 115.182, 89.457], ["M6", 7.182, 94.857], ["M6", 12.582, 94.857], ["M6", 17.982, 94.857],
-  ["M6", 23.382, 94.857], ["M6", 28.782, 94.857], ["M6", 34.182, 94.857], ["M6", 39.582, 94.857],
-  ["M6", 44.982, 94.857], ["M6", 50.382, 94.857], ["M6", 55.782, 94.857], ["M6", 61.182, 94.857],
-  ["M6", 66.582, 94.857], ["M6", 71.982, 94.857], ["M6", 77.382, 94.857], ["M6", 82.782, 94.857],
-  ["M6", 88.182, 94.857], ["M6", 93.582, 94.857], ["M6", 98.982, 94.857], ["M6", 104.382, 94.857],
-  ["M6", 109.782, 94.857], ["M6", 115.182, 94.857], ["M6", 7.182, 100.257], ["M6", 12.582, 100.257],
-  ["M6", 17.982, 100.257], ["M6", 23.382, 100.257], ["M6", 28.782, 100.257], ["M6", 34.182, 100.257],
-  ["M6", 39.582, 100.257], ["M6", 44.982, 100.257], ["M6", 50.382, 100.257], ["M6", 55.782, 100.257],
-  ["M6", 61.182, 100.257], ["M6", 66.582, 100.257], ["M6", 71.982, 100.257], ["M6", 77.382, 100.257],
-  ["M6", 82.782, 100.257], ["M6", 88.182, 100.257], ["M6", 93.582, 100.257], ["M6", 98.982, 100.257],
-  ["M6", 104.382, 100.257], ["M6", 109.782, 100.257], ["M6", 115.182, 100.257], ["M6", 7.182, 105.657],
-  ["M6", 12.582, 105.657], ["M6", 17.982, 105.657], ["M6", 23.382, 105.657], ["M6", 28.782, 105.657],
-  ["M6", 34.182, 105.657], ["M6", 39.582, 105.657], ["M6", 44.982, 105.657], ["M6", 50.382, 105.657],
-  ["M6", 55.782, 105.657], ["M6", 61.182, 105.657], ["M6", 66.582, 105.657], ["M6", 71.982, 105.657],
-  ["M6", 77.382, 105.657], ["M6", 82.782, 105.657], ["M6", 88.182, 105.657], ["M6", 93.582, 105.657],
-  ["M6", 98.982, 105.657], ["M6", 104.382, 105.657], ["M6", 109.782, 105.657], ["M6", 115.182, 105.657],
-  ["M6", 7.182, 111.057], ["M6", 12.582, 111.057], ["M6", 17.982, 111.057], ["M6", 23.382, 111.057],
-  ["M6", 28.782, 111.057], ["M6", 34.182, 111.057], ["M6", 39.582, 111.057], ["M6", 44.982, 111.057],
-  ["M6", 50.382, 111.057], ["M6", 55.782, 111.057], ["M6", 61.182, 111.057], ["M6", 66.582, 111.057],
-  ["M6", 71.982, 111.057], ["M6", 77.382, 111.057], ["M6", 82.782, 111.057], ["M6", 88.182, 111.057],
-  ["M6", 93.582, 111.057], ["M6", 98.982, 111.057], ["M6", 104.382, 111.057], ["M6", 109.782, 111.057],
-  ["M6", 115.182, 111.057], ["M6", 7.182, 116.457], ["M6", 12.582, 116.457], ["M6", 17.982, 116.457],
-  ["M6", 23.382, 116.457], ["M6", 28.782, 116.457], ["M6", 34.182, 116.457], ["M6", 39.582, 116.457],
-  ["M6", 44.982, 116.457], ["M6", 50.382, 116.457], ["M6", 55.782, 116.457], ["M6", 61.182, 116.457],
-  ["M6", 66.582, 116.457], ["M6", 71.982, 116.457], ["M6", 77.382, 116.457], ["M6", 82.782, 116.457],
-  ["M6", 88.182, 116.457], ["M6", 93.582, 116.457], ["M6", 98.982, 116.457], ["M6", 104.382, 116.457],
-  ["M6", 109.782, 116.457], ["M6", 115.182, 116.457],
+  ["M6", 7.452, 3.057], ["M6", 12.852, 3.057], ["M6", 18.252, 3.057], ["M6", 23.652, 3.057],
+  ["M6", 29.052, 3.057], ["M6", 34.452, 3.057], ["M6", 39.852, 3.057], ["M6", 45.252, 3.057],
+  ["M6", 50.652, 3.057], ["M6", 56.052, 3.057], ["M6", 61.452, 3.057], ["M6", 66.852, 3.057],
+  ["M6", 72.252, 3.057], ["M6", 77.652, 3.057], ["M6", 83.052, 3.057], ["M6", 88.452, 3.057],
+  ["M6", 93.852, 3.057], ["M6", 99.252, 3.057], ["M6", 104.652, 3.057], ["M6", 110.052, 3.057],
+  ["M6", 115.452, 3.057], ["M6", 7.452, 8.457], ["M6", 12.852, 8.457], ["M6", 18.252, 8.457],
+  ["M6", 23.652, 8.457], ["M6", 29.052, 8.457], ["M6", 34.452, 8.457], ["M6", 39.852, 8.457],
+  ["M6", 45.252, 8.457], ["M6", 50.652, 8.457], ["M6", 56.052, 8.457], ["M6", 61.452, 8.457],
+  ["M6", 66.852, 8.457], ["M6", 72.252, 8.457], ["M6", 77.652, 8.457], ["M6", 83.052, 8.457],
+  ["M6", 88.452, 8.457], ["M6", 93.852, 8.457], ["M6", 99.252, 8.457], ["M6", 104.652, 8.457],
+  ["M6", 110.052, 8.457], ["M6", 115.452, 8.457], ["M6", 7.452, 13.857], ["M6", 12.852, 13.857],
+  ["M6", 18.252, 13.857], ["M6", 23.652, 13.857], ["M6", 29.052, 13.857], ["M6", 34.452, 13.857],
+  ["M6", 39.852, 13.857], ["M6", 45.252, 13.857], ["M6", 50.652, 13.857], ["M6", 56.052, 13.857],
+  ["M6", 61.452, 13.857], ["M6", 66.852, 13.857], ["M6", 72.252, 13.857], ["M6", 77.652, 13.857],
+  ["M6", 83.052, 13.857], ["M6", 88.452, 13.857], ["M6", 93.852, 13.857], ["M6", 99.252, 13.857],
+  ["M6", 104.652, 13.857], ["M6", 110.052, 13.857], ["M6", 115.452, 13.857], ["M6", 7.452, 19.257],
+  ["M6", 12.852, 19.257], ["M6", 18.252, 19.257], ["M6", 23.652, 19.257], ["M6", 29.052, 19.257],
+  ["M6", 34.452, 19.257], ["M6", 39.852, 19.257], ["M6", 45.252, 19.257], ["M6", 50.652, 19.257],
+  ["M6", 56.052, 19.257], ["M6", 61.452, 19.257], ["M6", 66.852, 19.257], ["M6", 72.252, 19.257],
+  ["M6", 77.652, 19.257], ["M6", 83.052, 19.257], ["M6", 88.452, 19.257], ["M6", 93.852, 19.257],
+  ["M6", 99.252, 19.257], ["M6", 104.652, 19.257], ["M6", 110.052, 19.257], ["M6", 115.452, 19.257],
+  ["M6", 7.452, 24.657], ["M6", 12.852, 24.657], ["M6", 18.252, 24.657], ["M6", 23.652, 24.657],
+  ["M6", 29.052, 24.657], ["M6", 34.452, 24.657], ["M6", 39.852, 24.657], ["M6", 45.252, 24.657],
+  ["M6", 50.652, 24.657], ["M6", 56.052, 24.657], ["M6", 61.452, 24.657], ["M6", 66.852, 24.657],
+  ["M6", 72.252, 24.657], ["M6", 77.652, 24.657], ["M6", 83.052, 24.657], ["M6", 88.452, 24.657],
+  ["M6", 93.852, 24.657], ["M6", 99.252, 24.657], ["M6", 104.652, 24.657], ["M6", 110.052, 24.657],
+  ["M6", 115.452, 24.657], ["M6", 7.452, 30.057], ["M6", 12.852, 30.057], ["M6", 18.252, 30.057],
+  ["M6", 23.652, 30.057], ["M6", 29.052, 30.057], ["M6", 34.452, 30.057], ["M6", 39.852, 30.057],
+  ["M6", 45.252, 30.057], ["M6", 50.652, 30.057], ["M6", 56.052, 30.057], ["M6", 61.452, 30.057],
+  ["M6", 66.852, 30.057], ["M6", 72.252, 30.057], ["M6", 77.652, 30.057], ["M6", 83.052, 30.057],
+  ["M6", 88.452, 30.057], ["M6", 93.852, 30.057], ["M6", 99.252, 30.057], ["M6", 104.652, 30.057],
+  ["M6", 110.052, 30.057], ["M6", 115.452, 30.057], ["M6", 7.452, 35.457], ["M6", 12.852, 35.457],
+  ["M6", 18.252, 35.457], ["M6", 23.652, 35.457], ["M6", 29.052, 35.457], ["M6", 34.452, 35.457],
+  ["M6", 39.852, 35.457], ["M6", 45.252, 35.457], ["M6", 50.652, 35.457], ["M6", 56.052, 35.457],
+  ["M6", 61.452, 35.457], ["M6", 66.852, 35.457], ["M6", 72.252, 35.457], ["M6", 77.652, 35.457],
+  ["M6", 83.052, 35.457], ["M6", 88.452, 35.457], ["M6", 93.852, 35.457], ["M6", 99.252, 35.457],
+  ["M6", 104.652, 35.457], ["M6", 110.052, 35.457], ["M6", 115.452, 35.457], ["M6", 7.452, 40.857],
+  ["M6", 12.852, 40.857], ["M6", 18.252, 40.857], ["M6", 23.652, 40.857], ["M6", 29.052, 40.857],
+  ["M6", 34.452, 40.857], ["M6", 39.852, 40.857], ["M6", 45.252, 40.857], ["M6", 50.652, 40.857],
+  ["M6", 56.052, 40.857], ["M6", 61.452, 40.857], ["M6", 66.852, 40.857], ["M6", 72.252, 40.857],
+  ["M6", 77.652, 40.857], ["M6", 83.052, 40.857], ["M6", 88.452, 40.857], ["M6", 93.852, 40.857],
+  ["M6", 99.252, 40.857], ["M6", 104.652, 40.857], ["M6", 110.052, 40.857], ["M6", 115.452, 40.857],
+  ["M6", 7.452, 46.257], ["M6", 12.852, 46.257], ["M6", 18.252, 46.257], ["M6", 23.652, 46.257],
+  ["M6", 29.052, 46.257], ["M6", 34.452, 46.257], ["M6", 39.852, 46.257], ["M6", 45.252, 46.257],
+  ["M6", 50.652, 46.257], ["M6", 56.052, 46.257], ["M6", 61.452, 46.257], ["M6", 66.852, 46.257],
+  ["M6", 72.252, 46.257], ["M6", 77.652, 46.257], ["M6", 83.052, 46.257], ["M6", 88.452, 46.257],
+  ["M6", 93.852, 46.257], ["M6", 99.252, 46.257], ["M6", 104.652, 46.257], ["M6", 110.052, 46.257],
+  ["M6", 115.452, 46.257], ["M6", 7.452, 51.657], ["M6", 12.852, 51.657], ["M6", 18.252, 51.657],
+  ["M6", 23.652, 51.657], ["M6", 29.052, 51.657], ["M6", 34.452, 51.657], ["M6", 39.852, 51.657],
+  ["M6", 45.252, 51.657], ["M6", 50.652, 51.657], ["M6", 56.052, 51.657], ["M6", 61.452, 51.657],
+  ["M6", 66.852, 51.657], ["M6", 72.252, 51.657], ["M6", 77.652, 51.657], ["M6", 83.052, 51.657],
+  ["M6", 88.452, 51.657], ["M6", 93.852, 51.657], ["M6", 99.252, 51.657], ["M6", 104.652, 51.657],
+  ["M6", 110.052, 51.657], ["M6", 115.452, 51.657], ["M6", 7.452, 57.057], ["M6", 12.852, 57.057],
+  ["M6", 18.252, 57.057], ["M6", 23.652, 57.057], ["M6", 29.052, 57.057], ["M6", 34.452, 57.057],
+  ["M6", 39.852, 57.057], ["M6", 45.252, 57.057], ["M6", 50.652, 57.057], ["M6", 56.052, 57.057],
+  ["M6", 61.452, 57.057], ["M6", 66.852, 57.057], ["M6", 72.252, 57.057], ["M6", 77.652, 57.057],
+  ["M6", 83.052, 57.057], ["M6", 88.452, 57.057], ["M6", 93.852, 57.057], ["M6", 99.252, 57.057],
+  ["M6", 104.652, 57.057], ["M6", 110.052, 57.057], ["M6", 115.452, 57.057], ["M6", 7.452, 62.457],
+  ["M6", 12.852, 62.457], ["M6", 18.252, 62.457], ["M6", 23.652, 62.457], ["M6", 29.052, 62.457],
+  ["M6", 34.452, 62.457], ["M6", 39.852, 62.457], ["M6", 45.252, 62.457], ["M6", 50.652, 62.457],
+  ["M6", 56.052, 62.457], ["M6", 61.452, 62.457], ["M6", 66.852, 62.457], ["M6", 72.252, 62.457],
+  ["M6", 77.652, 62.457], ["M6", 83.052, 62.457], ["M6", 88.452, 62.457], ["M6", 93.852, 62.457],
+  ["M6", 99.252, 62.457], ["M6", 104.652, 62.457], ["M6", 110.052, 62.457], ["M6", 115.452, 62.457],
+  ["M6", 7.452, 67.857], ["M6", 12.852, 67.857], ["M6", 18.252, 67.857], ["M6", 23.652, 67.857],
+  ["M6", 29.052, 67.857], ["M6", 34.452, 67.857], ["M6", 39.852, 67.857], ["M6", 45.252, 67.857],
+  ["M6", 50.652, 67.857], ["M6", 56.052, 67.857], ["M6", 61.452, 67.857], ["M6", 66.852, 67.857],
+  ["M6", 72.252, 67.857], ["M6", 77.652, 67.857], ["M6", 83.052, 67.857], ["M6", 88.452, 67.857],
+  ["M6", 93.852, 67.857], ["M6", 99.252, 67.857], ["M6", 104.652, 67.857], ["M6", 110.052, 67.857],
+  ["M6", 115.452, 67.857], ["M6", 7.452, 73.257], ["M6", 12.852, 73.257], ["M6", 18.252, 73.257],
+  ["M6", 23.652, 73.257], ["M6", 29.052, 73.257], ["M6", 34.452, 73.257], ["M6", 39.852, 73.257],
+  ["M6", 45.252, 73.257], ["M6", 50.652, 73.257], ["M6", 56.052, 73.257], ["M6", 61.452, 73.257],
+  ["M6", 66.852, 73.257], ["M6", 72.252, 73.257], ["M6", 77.652, 73.257], ["M6", 83.052, 73.257],
+  ["M6", 88.452, 73.257], ["M6", 93.852, 73.257], ["M6", 99.252, 73.257], ["M6", 104.652, 73.257],
+  ["M6", 110.052, 73.257], ["M6", 115.452, 73.257], ["M6", 7.452, 78.657], ["M6", 12.852, 78.657],
+  ["M6", 18.252, 78.657], ["M6", 23.652, 78.657], ["M6", 29.052, 78.657], ["M6", 34.452, 78.657],
+  ["M6", 39.852, 78.657], ["M6", 45.252, 78.657], ["M6", 50.652, 78.657], ["M6", 56.052, 78.657],
+  ["M6", 61.452, 78.657], ["M6", 66.852, 78.657], ["M6", 72.252, 78.657], ["M6", 77.652, 78.657],
+  ["M6", 83.052, 78.657], ["M6", 88.452, 78.657], ["M6", 93.852, 78.657], ["M6", 99.252, 78.657],
+  ["M6", 104.652, 78.657], ["M6", 110.052, 78.657], ["M6", 115.452, 78.657], ["M6", 7.452, 84.057],
+  ["M6", 12.852, 84.057], ["M6", 18.252, 84.057], ["M6", 23.652, 84.057], ["M6", 29.052, 84.057],
+  ["M6", 34.452, 84.057], ["M6", 39.852, 84.057], ["M6", 45.252, 84.057], ["M6", 50.652, 84.057],
+  ["M6", 56.052, 84.057], ["M6", 61.452, 84.057], ["M6", 66.852, 84.057], ["M6", 72.252, 84.057],
+  ["M6", 77.652, 84.057], ["M6", 83.052, 84.057], ["M6", 88.452, 84.057], ["M6", 93.852, 84.057],
+  ["M6", 99.252, 84.057], ["M6", 104.652, 84.057], ["M6", 110.052, 84.057], ["M6", 115.452, 84.057],
+  ["M6", 7.452, 89.457], ["M6", 12.852, 89.457], ["M6", 18.252, 89.457], ["M6", 23.652, 89.457],
+  ["M6", 29.052, 89.457], ["M6", 34.452, 89.457], ["M6", 39.852, 89.457], ["M6", 45.252, 89.457],
+  ["M6", 50.652, 89.457], ["M6", 56.052, 89.457], ["M6", 61.452, 89.457], ["M6", 66.852, 89.457],
+  ["M6", 72.252, 89.457], ["M6", 77.652, 89.457], ["M6", 83.052, 89.457], ["M6", 88.452, 89.457],
+  ["M6", 93.852, 89.457], ["M6", 99.252, 89.457], ["M6", 104.652, 89.457], ["M6", 110.052, 89.457],
+  ["M6", 115.452, 89.457], ["M6", 7.452, 94.857], ["M6", 12.852, 94.857], ["M6", 18.252, 94.857],
+  ["M6", 23.652, 94.857], ["M6", 29.052, 94.857], ["M6", 34.452, 94.857], ["M6", 39.852, 94.857],
+  ["M6", 45.252, 94.857], ["M6", 50.652, 94.857], ["M6", 56.052, 94.857], ["M6", 61.452, 94.857],
+  ["M6", 66.852, 94.857], ["M6", 72.252, 94.857], ["M6", 77.652, 94.857], ["M6", 83.052, 94.857],
+  ["M6", 88.452, 94.857], ["M6", 93.852, 94.857], ["M6", 99.252, 94.857], ["M6", 104.652, 94.857],
+  ["M6", 110.052, 94.857], ["M6", 115.452, 94.857], ["M6", 7.452, 100.257], ["M6", 12.852, 100.257],
+  ["M6", 18.252, 100.257], ["M6", 23.652, 100.257], ["M6", 29.052, 100.257], ["M6", 34.452, 100.257],
+  ["M6", 39.852, 100.257], ["M6", 45.252, 100.257], ["M6", 50.652, 100.257], ["M6", 56.052, 100.257],
+  ["M6", 61.452, 100.257], ["M6", 66.852, 100.257], ["M6", 72.252, 100.257], ["M6", 77.652, 100.257],
+  ["M6", 83.052, 100.257], ["M6", 88.452, 100.257], ["M6", 93.852, 100.257], ["M6", 99.252, 100.257],
+  ["M6", 104.652, 100.257], ["M6", 110.052, 100.257], ["M6", 115.452, 100.257], ["M6", 7.452, 105.657],
+  ["M6", 12.852, 105.657], ["M6", 18.252, 105.657], ["M6", 23.652, 105.657], ["M6", 29.052, 105.657],
+  ["M6", 34.452, 105.657], ["M6", 39.852, 105.657], ["M6", 45.252, 105.657], ["M6", 50.652, 105.657],
+  ["M6", 56.052, 105.657], ["M6", 61.452, 105.657], ["M6", 66.852, 105.657], ["M6", 72.252, 105.657],
+  ["M6", 77.652, 105.657], ["M6", 83.052, 105.657], ["M6", 88.452, 105.657], ["M6", 93.852, 105.657],
+  ["M6", 99.252, 105.657], ["M6", 104.652, 105.657], ["M6", 110.052, 105.657], ["M6", 115.452, 105.657],
+  ["M6", 7.452, 111.057], ["M6", 12.852, 111.057], ["M6", 18.252, 111.057], ["M6", 23.652, 111.057],
+  ["M6", 29.052, 111.057], ["M6", 34.452, 111.057], ["M6", 39.852, 111.057], ["M6", 45.252, 111.057],
+  ["M6", 50.652, 111.057], ["M6", 56.052, 111.057], ["M6", 61.452, 111.057], ["M6", 66.852, 111.057],
+  ["M6", 72.252, 111.057], ["M6", 77.652, 111.057], ["M6", 83.052, 111.057], ["M6", 88.452, 111.057],
+  ["M6", 93.852, 111.057], ["M6", 99.252, 111.057], ["M6", 104.652, 111.057], ["M6", 110.052, 111.057],
+  ["M6", 115.452, 111.057], ["M6", 7.452, 116.457], ["M6", 12.852, 116.457], ["M6", 18.252, 116.457],
+  ["M6", 23.652, 116.457], ["M6", 29.052, 116.457], ["M6", 34.452, 116.457], ["M6", 39.852, 116.457],
+  ["M6", 45.252, 116.457], ["M6", 50.652, 116.457], ["M6", 56.052, 116.457], ["M6", 61.452, 116.457],
+  ["M6", 66.852, 116.457], ["M6", 72.252, 116.457], ["M6", 77.652, 116.457], ["M6", 83.052, 116.457],
+  ["M6", 88.452, 116.457], ["M6", 93.852, 116.457], ["M6", 99.252, 116.457], ["M6", 104.652, 116.457],
+  ["M6", 110.052, 116.457], ["M6", 115.452, 116.457],
 ]
 sources.VSS = [
-  ["M6", 2.870, 2.673], ["M6", 8.270, 2.673], ["M6", 13.670, 2.673], ["M6", 19.070, 2.673],
-  ["M6", 24.470, 2.673], ["M6", 29.870, 2.673], ["M6", 35.270, 2.673], ["M6", 40.670, 2.673],
-  ["M6", 46.070, 2.673], ["M6", 51.470, 2.673], ["M6", 56.870, 2.673], ["M6", 62.270, 2.673],
-  ["M6", 67.670, 2.673], ["M6", 73.070, 2.673], ["M6", 78.470, 2.673], ["M6", 83.870, 2.673],
-  ["M6", 89.270, 2.673], ["M6", 94.670, 2.673], ["M6", 100.070, 2.673], ["M6", 105.470, 2.673],
-  ["M6", 110.870, 2.673], ["M6", 116.270, 2.673], ["M6", 2.870, 8.073], ["M6", 8.270, 8.073],
-  ["M6", 13.670, 8.073], ["M6", 19.070, 8.073], ["M6", 24.470, 8.073], ["M6", 29.870, 8.073],
-  ["M6", 35.270, 8.073], ["M6", 40.670, 8.073], ["M6", 46.070, 8.073], ["M6", 51.470, 8.073],
-  ["M6", 56.870, 8.073], ["M6", 62.270, 8.073], ["M6", 67.670, 8.073], ["M6", 73.070, 8.073],
-  ["M6", 78.470, 8.073], ["M6", 83.870, 8.073], ["M6", 89.270, 8.073], ["M6", 94.670, 8.073],
-  ["M6", 100.070, 8.073], ["M6", 105.470, 8.073], ["M6", 110.870, 8.073], ["M6", 116.270, 8.073],
-  ["M6", 2.870, 13.473], ["M6", 8.270, 13.473], ["M6", 13.670, 13.473], ["M6", 19.070, 13.473],
-  ["M6", 24.470, 13.473], ["M6", 29.870, 13.473], ["M6", 35.270, 13.473], ["M6", 40.670, 13.473],
-  ["M6", 46.070, 13.473], ["M6", 51.470, 13.473], ["M6", 56.870, 13.473], ["M6", 62.270, 13.473],
-  ["M6", 67.670, 13.473], ["M6", 73.070, 13.473], ["M6", 78.470, 13.473], ["M6", 83.870, 13.473],
-  ["M6", 89.270, 13.473], ["M6", 94.670, 13.473], ["M6", 100.070, 13.473], ["M6", 105.470, 13.473],
-  ["M6", 110.870, 13.473], ["M6", 116.270, 13.473], ["M6", 2.870, 18.873], ["M6", 8.270, 18.873],
-  ["M6", 13.670, 18.873], ["M6", 19.070, 18.873], ["M6", 24.470, 18.873], ["M6", 29.870, 18.873],
-  ["M6", 35.270, 18.873], ["M6", 40.670, 18.873], ["M6", 46.070, 18.873], ["M6", 51.470, 18.873],
-  ["M6", 56.870, 18.873], ["M6", 62.270, 18.873], ["M6", 67.670, 18.873], ["M6", 73.070, 18.873],
-  ["M6", 78.470, 18.873], ["M6", 83.870, 18.873], ["M6", 89.270, 18.873], ["M6", 94.670, 18.873],
-  ["M6", 100.070, 18.873], ["M6", 105.470, 18.873], ["M6", 110.870, 18.873], ["M6", 116.270, 18.873],
-  ["M6", 2.870, 24.273], ["M6", 8.270, 24.273], ["M6", 13.670, 24.273], ["M6", 19.070, 24.273],
-  ["M6", 24.470, 24.273], ["M6", 29.870, 24.273], ["M6", 35.270, 24.273], ["M6", 40.670, 24.273],
-  ["M6", 46.070, 24.273], ["M6", 51.470, 24.273], ["M6", 56.870, 24.273], ["M6", 62.270, 24.273],
-  ["M6", 67.670, 24.273], ["M6", 73.070, 24.273], ["M6", 78.470, 24.273], ["M6", 83.870, 24.273],
-  ["M6", 89.270, 24.273], ["M6", 94.670, 24.273], ["M6", 100.070, 24.273], ["M6", 105.470, 24.273],
-  ["M6", 110.870, 24.273], ["M6", 116.270, 24.273], ["M6", 2.870, 29.673], ["M6", 8.270, 29.673],
-  ["M6", 13.670, 29.673], ["M6", 19.070, 29.673], ["M6", 24.470, 29.673], ["M6", 29.870, 29.673],
-  ["M6", 35.270, 29.673], ["M6", 40.670, 29.673], ["M6", 46.070, 29.673], ["M6", 51.470, 29.673],
-  ["M6", 56.870, 29.673], ["M6", 62.270, 29.673], ["M6", 67.670, 29.673], ["M6", 73.070, 29.673],
-  ["M6", 78.470, 29.673], ["M6", 83.870, 29.673], ["M6", 89.270, 29.673], ["M6", 94.670, 29.673],
-  ["M6", 100.070, 29.673], ["M6", 105.470, 29.673], ["M6", 110.870, 29.673], ["M6", 116.270, 29.673],
-  ["M6", 2.870, 35.073], ["M6", 8.270, 35.073], ["M6", 13.670, 35.073], ["M6", 19.070, 35.073],
-  ["M6", 24.470, 35.073], ["M6", 29.870, 35.073], ["M6", 35.270, 35.073], ["M6", 40.670, 35.073],
-  ["M6", 46.070, 35.073], ["M6", 51.470, 35.073], ["M6", 56.870, 35.073], ["M6", 62.270, 35.073],
-  ["M6", 67.670, 35.073], ["M6", 73.070, 35.073], ["M6", 78.470, 35.073], ["M6", 83.870, 35.073],
-  ["M6", 89.270, 35.073], ["M6", 94.670, 35.073], ["M6", 100.070, 35.073], ["M6", 105.470, 35.073],
-  ["M6", 110.870, 35.073], ["M6", 116.270, 35.073], ["M6", 2.870, 40.473], ["M6", 8.270, 40.473],
-  ["M6", 13.670, 40.473], ["M6", 19.070, 40.473], ["M6", 24.470, 40.473], ["M6", 29.870, 40.473],
-  ["M6", 35.270, 40.473], ["M6", 40.670, 40.473], ["M6", 46.070, 40.473], ["M6", 51.470, 40.473],
-  ["M6", 56.870, 40.473], ["M6", 62.270, 40.473], ["M6", 67.670, 40.473], ["M6", 73.070, 40.473],
-  ["M6", 78.470, 40.473], ["M6", 83.870, 40.473], ["M6", 89.270, 40.473], ["M6", 94.670, 40.473],
-  ["M6", 100.070, 40.473], ["M6", 105.470, 40.473], ["M6", 110.870, 40.473], ["M6", 116.270, 40.473],
-  ["M6", 2.870, 45.873], ["M6", 8.270, 45.873], ["M6", 13.670, 45.873], ["M6", 19.070, 45.873],
-  ["M6", 24.470, 45.873], ["M6", 29.870, 45.873], ["M6", 35.270, 45.873], ["M6", 40.670, 45.873],
-  ["M6", 46.070, 45.873], ["M6", 51.470, 45.873], ["M6", 56.870, 45.873], ["M6", 62.270, 45.873],
-  ["M6", 67.670, 45.873], ["M6", 73.070, 45.873], ["M6", 78.470, 45.873], ["M6", 83.870, 45.873],
-  ["M6", 89.270, 45.873], ["M6", 94.670, 45.873], ["M6", 100.070, 45.873], ["M6", 105.470, 45.873],
-  ["M6", 110.870, 45.873], ["M6", 116.270, 45.873], ["M6", 2.870, 51.273], ["M6", 8.270, 51.273],
-  ["M6", 13.670, 51.273], ["M6", 19.070, 51.273], ["M6", 24.470, 51.273], ["M6", 29.870, 51.273],
-  ["M6", 35.270, 51.273], ["M6", 40.670, 51.273], ["M6", 46.070, 51.273], ["M6", 51.470, 51.273],
-  ["M6", 56.870, 51.273], ["M6", 62.270, 51.273], ["M6", 67.670, 51.273], ["M6", 73.070, 51.273],
-  ["M6", 78.470, 51.273], ["M6", 83.870, 51.273], ["M6", 89.270, 51.273], ["M6", 94.670, 51.273],
-  ["M6", 100.070, 51.273], ["M6", 105.470, 51.273], ["M6", 110.870, 51.273], ["M6", 116.270, 51.273],
-  ["M6", 2.870, 56.673], ["M6", 8.270, 56.673], ["M6", 13.670, 56.673], ["M6", 19.070, 56.673],
-  ["M6", 24.470, 56.673], ["M6", 29.870, 56.673], ["M6", 35.270, 56.673], ["M6", 40.670, 56.673],
-  ["M6", 46.070, 56.673], ["M6", 51.470, 56.673], ["M6", 56.870, 56.673], ["M6", 62.270, 56.673],
-  ["M6", 67.670, 56.673], ["M6", 73.070, 56.673], ["M6", 78.470, 56.673], ["M6", 83.870, 56.673],
-  ["M6", 89.270, 56.673], ["M6", 94.670, 56.673], ["M6", 100.070, 56.673], ["M6", 105.470, 56.673],
-  ["M6", 110.870, 56.673], ["M6", 116.270, 56.673], ["M6", 2.870, 62.073], ["M6", 8.270, 62.073],
-  ["M6", 13.670, 62.073], ["M6", 19.070, 62.073], ["M6", 24.470, 62.073], ["M6", 29.870, 62.073],
-  ["M6", 35.270, 62.073], ["M6", 40.670, 62.073], ["M6", 46.070, 62.073], ["M6", 51.470, 62.073],
-  ["M6", 56.870, 62.073], ["M6", 62.270, 62.073], ["M6", 67.670, 62.073], ["M6", 73.070, 62.073],
-  ["M6", 78.470, 62.073], ["M6", 83.870, 62.073], ["M6", 89.270, 62.073], ["M6", 94.670, 62.073],
-  ["M6", 100.070, 62.073], ["M6", 105.470, 62.073], ["M6", 110.870, 62.073], ["M6", 116.270, 62.073],
-  ["M6", 2.870, 67.473], ["M6", 8.270, 67.473], ["M6", 13.670, 67.473], ["M6", 19.070, 67.473],
-  ["M6", 24.470, 67.473], ["M6", 29.870, 67.473], ["M6", 35.270, 67.473], ["M6", 40.670, 67.473],
-  ["M6", 46.070, 67.473], ["M6", 51.470, 67.473], ["M6", 56.870, 67.473], ["M6", 62.270, 67.473],
-  ["M6", 67.670, 67.473], ["M6", 73.070, 67.473], ["M6", 78.470, 67.473], ["M6", 83.870, 67.473],
-  ["M6", 89.270, 67.473], ["M6", 94.670, 67.473], ["M6", 100.070, 67.473], ["M6", 105.470, 67.473],
-  ["M6", 110.870, 67.473], ["M6", 116.270, 67.473], ["M6", 2.870, 72.873], ["M6", 8.270, 72.873],
-  ["M6", 13.670, 72.873], ["M6", 19.070, 72.873], ["M6", 24.470, 72.873], ["M6", 29.870, 72.873],
-  ["M6", 35.270, 72.873], ["M6", 40.670, 72.873], ["M6", 46.070, 72.873], ["M6", 51.470, 72.873],
-  ["M6", 56.870, 72.873], ["M6", 62.270, 72.873], ["M6", 67.670, 72.873], ["M6", 73.070, 72.873],
-  ["M6", 78.470, 72.873], ["M6", 83.870, 72.873], ["M6", 89.270, 72.873], ["M6", 94.670, 72.873],
-  ["M6", 100.070, 72.873], ["M6", 105.470, 72.873], ["M6", 110.870, 72.873], ["M6", 116.270, 72.873],
-  ["M6", 2.870, 78.273], ["M6", 8.270, 78.273], ["M6", 13.670, 78.273], ["M6", 19.070, 78.273],
-  ["M6", 24.470, 78.273], ["M6", 29.870, 78.273], ["M6", 35.270, 78.273], ["M6", 40.670, 78.273],
-  ["M6", 46.070, 78.273], ["M6", 51.470, 78.273], ["M6", 56.870, 78.273], ["M6", 62.270, 78.273],
-  ["M6", 67.670, 78.273], ["M6", 73.070, 78.273], ["M6", 78.470, 78.273], ["M6", 83.870, 78.273],
-  ["M6", 89.270, 78.273], ["M6", 94.670, 78.273], ["M6", 100.070, 78.273], ["M6", 105.470, 78.273],
-  ["M6", 110.870, 78.273], ["M6", 116.270, 78.273], ["M6", 2.870, 83.673], ["M6", 8.270, 83.673],
-  ["M6", 13.670, 83.673], ["M6", 19.070, 83.673], ["M6", 24.470, 83.673], ["M6", 29.870, 83.673],
-  ["M6", 35.270, 83.673], ["M6", 40.670, 83.673], ["M6", 46.070, 83.673], ["M6", 51.470, 83.673],
-  ["M6", 56.870, 83.673], ["M6", 62.270, 83.673], ["M6", 67.670, 83.673], ["M6", 73.070, 83.673],
-  ["M6", 78.470, 83.673], ["M6", 83.870, 83.673], ["M6", 89.270, 83.673], ["M6", 94.670, 83.673],
-  ["M6", 100.070, 83.673], ["M6", 105.470, 83.673], ["M6", 110.870, 83.673], ["M6", 116.270, 83.673],
-  ["M6", 2.870, 89.073], ["M6", 8.270, 89.073], ["M6", 13.670, 89.073], ["M6", 19.070, 89.073],
-  ["M6", 24.470, 89.073], ["M6", 29.870, 89.073], ["M6", 35.270, 89.073], ["M6", 40.670, 89.073],
-  ["M6", 46.070, 89.073], ["M6", 51.470, 89.073], ["M6", 56.870, 89.073], ["M6", 62.270, 89.073],
-  ["M6", 67.670, 89.073], ["M6", 73.070, 89.073], ["M6", 78.470, 89.073], ["M6", 83.870, 89.073],
-  ["M6", 89.270, 89.073], ["M6", 94.670, 89.073], ["M6", 100.070, 89.073], ["M6", 105.470, 89.073],
-  ["M6", 110.870, 89.073], ["M6", 116.270, 89.073], ["M6", 2.870, 94.473], ["M6", 8.270, 94.473],
-  ["M6", 13.670, 94.473], ["M6", 19.070, 94.473], ["M6", 24.470, 94.473], ["M6", 29.870, 94.473],
-  ["M6", 35.270, 94.473], ["M6", 40.670, 94.473], ["M6", 46.070, 94.473], ["M6", 51.470, 94.473],
-  ["M6", 56.870, 94.473], ["M6", 62.270, 94.473], ["M6", 67.670, 94.473], ["M6", 73.070, 94.473],
-  ["M6", 78.470, 94.473], ["M6", 83.870, 94.473], ["M6", 89.270, 94.473], ["M6", 94.670, 94.473],
-  ["M6", 100.070, 94.473], ["M6", 105.470, 94.473], ["M6", 110.870, 94.473], ["M6", 116.270, 94.473],
-  ["M6", 2.870, 99.873], ["M6", 8.270, 99.873], ["M6", 13.670, 99.873], ["M6", 19.070, 99.873],
-  ["M6", 24.470, 99.873], ["M6", 29.870, 99.873], ["M6", 35.270, 99.873], ["M6", 40.670, 99.873],
-  ["M6", 46.070, 99.873], ["M6", 51.470, 99.873], ["M6", 56.870, 99.873], ["M6", 62.270, 99.873],
-  ["M6", 67.670, 99.873], ["M6", 73.070, 99.873], ["M6", 78.470, 99.873], ["M6", 83.870, 99.873],
-  ["M6", 89.270, 99.873], ["M6", 94.670, 99.873], ["M6", 100.070, 99.873], ["M6", 105.470, 99.873],
-  ["M6", 110.870, 99.873], ["M6", 116.270, 99.873], ["M6", 2.870, 105.273], ["M6", 8.270, 105.273],
-  ["M6", 13.670, 105.273], ["M6", 19.070, 105.273], ["M6", 24.470, 105.273], ["M6", 29.870, 105.273],
-  ["M6", 35.270, 105.273], ["M6", 40.670, 105.273], ["M6", 46.070, 105.273], ["M6", 51.470, 105.273],
-  ["M6", 56.870, 105.273], ["M6", 62.270, 105.273], ["M6", 67.670, 105.273], ["M6", 73.070, 105.273],
-  ["M6", 78.470, 105.273], ["M6", 83.870, 105.273], ["M6", 89.270, 105.273], ["M6", 94.670, 105.273],
-  ["M6", 100.070, 105.273], ["M6", 105.470, 105.273], ["M6", 110.870, 105.273], ["M6", 116.270, 105.273],
-  ["M6", 2.870, 110.673], ["M6", 8.270, 110.673], ["M6", 13.670, 110.673], ["M6", 19.070, 110.673],
-  ["M6", 24.470, 110.673], ["M6", 29.870, 110.673], ["M6", 35.270, 110.673], ["M6", 40.670, 110.673],
-  ["M6", 46.070, 110.673], ["M6", 51.470, 110.673], ["M6", 56.870, 110.673], ["M6", 62.270, 110.673],
-  ["M6", 67.670, 110.673], ["M6", 73.070, 110.673], ["M6", 78.470, 110.673], ["M6", 83.870, 110.673],
-  ["M6", 89.270, 110.673], ["M6", 94.670, 110.673], ["M6", 100.070, 110.673], ["M6", 105.470, 110.673],
-  ["M6", 110.870, 110.673], ["M6", 116.270, 110.673], ["M6", 2.870, 116.073], ["M6", 8.270, 116.073],
-  ["M6", 13.670, 116.073], ["M6", 19.070, 116.073], ["M6", 24.470, 116.073], ["M6", 29.870, 116.073],
-  ["M6", 35.270, 116.073], ["M6", 40.670, 116.073], ["M6", 46.070, 116.073], ["M6", 51.470, 116.073],
-  ["M6", 56.870, 116.073], ["M6", 62.270, 116.073], ["M6", 67.670, 116.073], ["M6", 73.070, 116.073],
-  ["M6", 78.470, 116.073], ["M6", 83.870, 116.073], ["M6", 89.270, 116.073], ["M6", 94.670, 116.073],
-  ["M6", 100.070, 116.073], ["M6", 105.470, 116.073], ["M6", 110.870, 116.073], ["M6", 116.270, 116.073],
+  ["M6", 3.140, 2.673], ["M6", 8.540, 2.673], ["M6", 13.940, 2.673], ["M6", 19.340, 2.673],
+  ["M6", 24.740, 2.673], ["M6", 30.140, 2.673], ["M6", 35.540, 2.673], ["M6", 40.940, 2.673],
+  ["M6", 46.340, 2.673], ["M6", 51.740, 2.673], ["M6", 57.140, 2.673], ["M6", 62.540, 2.673],
+  ["M6", 67.940, 2.673], ["M6", 73.340, 2.673], ["M6", 78.740, 2.673], ["M6", 84.140, 2.673],
+  ["M6", 89.540, 2.673], ["M6", 94.940, 2.673], ["M6", 100.340, 2.673], ["M6", 105.740, 2.673],
+  ["M6", 111.140, 2.673], ["M6", 116.540, 2.673], ["M6", 3.140, 8.073], ["M6", 8.540, 8.073],
+  ["M6", 13.940, 8.073], ["M6", 19.340, 8.073], ["M6", 24.740, 8.073], ["M6", 30.140, 8.073],
+  ["M6", 35.540, 8.073], ["M6", 40.940, 8.073], ["M6", 46.340, 8.073], ["M6", 51.740, 8.073],
+  ["M6", 57.140, 8.073], ["M6", 62.540, 8.073], ["M6", 67.940, 8.073], ["M6", 73.340, 8.073],
+  ["M6", 78.740, 8.073], ["M6", 84.140, 8.073], ["M6", 89.540, 8.073], ["M6", 94.940, 8.073],
+  ["M6", 100.340, 8.073], ["M6", 105.740, 8.073], ["M6", 111.140, 8.073], ["M6", 116.540, 8.073],
+  ["M6", 3.140, 13.473], ["M6", 8.540, 13.473], ["M6", 13.940, 13.473], ["M6", 19.340, 13.473],
+  ["M6", 24.740, 13.473], ["M6", 30.140, 13.473], ["M6", 35.540, 13.473], ["M6", 40.940, 13.473],
+  ["M6", 46.340, 13.473], ["M6", 51.740, 13.473], ["M6", 57.140, 13.473], ["M6", 62.540, 13.473],
+  ["M6", 67.940, 13.473], ["M6", 73.340, 13.473], ["M6", 78.740, 13.473], ["M6", 84.140, 13.473],
+  ["M6", 89.540, 13.473], ["M6", 94.940, 13.473], ["M6", 100.340, 13.473], ["M6", 105.740, 13.473],
+  ["M6", 111.140, 13.473], ["M6", 116.540, 13.473], ["M6", 3.140, 18.873], ["M6", 8.540, 18.873],
+  ["M6", 13.940, 18.873], ["M6", 19.340, 18.873], ["M6", 24.740, 18.873], ["M6", 30.140, 18.873],
+  ["M6", 35.540, 18.873], ["M6", 40.940, 18.873], ["M6", 46.340, 18.873], ["M6", 51.740, 18.873],
+  ["M6", 57.140, 18.873], ["M6", 62.540, 18.873], ["M6", 67.940, 18.873], ["M6", 73.340, 18.873],
+  ["M6", 78.740, 18.873], ["M6", 84.140, 18.873], ["M6", 89.540, 18.873], ["M6", 94.940, 18.873],
+  ["M6", 100.340, 18.873], ["M6", 105.740, 18.873], ["M6", 111.140, 18.873], ["M6", 116.540, 18.873],
+  ["M6", 3.140, 24.273], ["M6", 8.540, 24.273], ["M6", 13.940, 24.273], ["M6", 19.340, 24.273],
+  ["M6", 24.740, 24.273], ["M6", 30.140, 24.273], ["M6", 35.540, 24.273], ["M6", 40.940, 24.273],
+  ["M6", 46.340, 24.273], ["M6", 51.740, 24.273], ["M6", 57.140, 24.273], ["M6", 62.540, 24.273],
+  ["M6", 67.940, 24.273], ["M6", 73.340, 24.273], ["M6", 78.740, 24.273], ["M6", 84.140, 24.273],
+  ["M6", 89.540, 24.273], ["M6", 94.940, 24.273], ["M6", 100.340, 24.273], ["M6", 105.740, 24.273],
+  ["M6", 111.140, 24.273], ["M6", 116.540, 24.273], ["M6", 3.140, 29.673], ["M6", 8.540, 29.673],
+  ["M6", 13.940, 29.673], ["M6", 19.340, 29.673], ["M6", 24.740, 29.673], ["M6", 30.140, 29.673],
+  ["M6", 35.540, 29.673], ["M6", 40.940, 29.673], ["M6", 46.340, 29.673], ["M6", 51.740, 29.673],
+  ["M6", 57.140, 29.673], ["M6", 62.540, 29.673], ["M6", 67.940, 29.673], ["M6", 73.340, 29.673],
+  ["M6", 78.740, 29.673], ["M6", 84.140, 29.673], ["M6", 89.540, 29.673], ["M6", 94.940, 29.673],
+  ["M6", 100.340, 29.673], ["M6", 105.740, 29.673], ["M6", 111.140, 29.673], ["M6", 116.540, 29.673],
+  ["M6", 3.140, 35.073], ["M6", 8.540, 35.073], ["M6", 13.940, 35.073], ["M6", 19.340, 35.073],
+  ["M6", 24.740, 35.073], ["M6", 30.140, 35.073], ["M6", 35.540, 35.073], ["M6", 40.940, 35.073],
+  ["M6", 46.340, 35.073], ["M6", 51.740, 35.073], ["M6", 57.140, 35.073], ["M6", 62.540, 35.073],
+  ["M6", 67.940, 35.073], ["M6", 73.340, 35.073], ["M6", 78.740, 35.073], ["M6", 84.140, 35.073],
+  ["M6", 89.540, 35.073], ["M6", 94.940, 35.073], ["M6", 100.340, 35.073], ["M6", 105.740, 35.073],
+  ["M6", 111.140, 35.073], ["M6", 116.540, 35.073], ["M6", 3.140, 40.473], ["M6", 8.540, 40.473],
+  ["M6", 13.940, 40.473], ["M6", 19.340, 40.473], ["M6", 24.740, 40.473], ["M6", 30.140, 40.473],
+  ["M6", 35.540, 40.473], ["M6", 40.940, 40.473], ["M6", 46.340, 40.473], ["M6", 51.740, 40.473],
+  ["M6", 57.140, 40.473], ["M6", 62.540, 40.473], ["M6", 67.940, 40.473], ["M6", 73.340, 40.473],
+  ["M6", 78.740, 40.473], ["M6", 84.140, 40.473], ["M6", 89.540, 40.473], ["M6", 94.940, 40.473],
+  ["M6", 100.340, 40.473], ["M6", 105.740, 40.473], ["M6", 111.140, 40.473], ["M6", 116.540, 40.473],
+  ["M6", 3.140, 45.873], ["M6", 8.540, 45.873], ["M6", 13.940, 45.873], ["M6", 19.340, 45.873],
+  ["M6", 24.740, 45.873], ["M6", 30.140, 45.873], ["M6", 35.540, 45.873], ["M6", 40.940, 45.873],
+  ["M6", 46.340, 45.873], ["M6", 51.740, 45.873], ["M6", 57.140, 45.873], ["M6", 62.540, 45.873],
+  ["M6", 67.940, 45.873], ["M6", 73.340, 45.873], ["M6", 78.740, 45.873], ["M6", 84.140, 45.873],
+  ["M6", 89.540, 45.873], ["M6", 94.940, 45.873], ["M6", 100.340, 45.873], ["M6", 105.740, 45.873],
+  ["M6", 111.140, 45.873], ["M6", 116.540, 45.873], ["M6", 3.140, 51.273], ["M6", 8.540, 51.273],
+  ["M6", 13.940, 51.273], ["M6", 19.340, 51.273], ["M6", 24.740, 51.273], ["M6", 30.140, 51.273],
+  ["M6", 35.540, 51.273], ["M6", 40.940, 51.273], ["M6", 46.340, 51.273], ["M6", 51.740, 51.273],
+  ["M6", 57.140, 51.273], ["M6", 62.540, 51.273], ["M6", 67.940, 51.273], ["M6", 73.340, 51.273],
+  ["M6", 78.740, 51.273], ["M6", 84.140, 51.273], ["M6", 89.540, 51.273], ["M6", 94.940, 51.273],
+  ["M6", 100.340, 51.273], ["M6", 105.740, 51.273], ["M6", 111.140, 51.273], ["M6", 116.540, 51.273],
+  ["M6", 3.140, 56.673], ["M6", 8.540, 56.673], ["M6", 13.940, 56.673], ["M6", 19.340, 56.673],
+  ["M6", 24.740, 56.673], ["M6", 30.140, 56.673], ["M6", 35.540, 56.673], ["M6", 40.940, 56.673],
+  ["M6", 46.340, 56.673], ["M6", 51.740, 56.673], ["M6", 57.140, 56.673], ["M6", 62.540, 56.673],
+  ["M6", 67.940, 56.673], ["M6", 73.340, 56.673], ["M6", 78.740, 56.673], ["M6", 84.140, 56.673],
+  ["M6", 89.540, 56.673], ["M6", 94.940, 56.673], ["M6", 100.340, 56.673], ["M6", 105.740, 56.673],
+  ["M6", 111.140, 56.673], ["M6", 116.540, 56.673], ["M6", 3.140, 62.073], ["M6", 8.540, 62.073],
+  ["M6", 13.940, 62.073], ["M6", 19.340, 62.073], ["M6", 24.740, 62.073], ["M6", 30.140, 62.073],
+  ["M6", 35.540, 62.073], ["M6", 40.940, 62.073], ["M6", 46.340, 62.073], ["M6", 51.740, 62.073],
+  ["M6", 57.140, 62.073], ["M6", 62.540, 62.073], ["M6", 67.940, 62.073], ["M6", 73.340, 62.073],
+  ["M6", 78.740, 62.073], ["M6", 84.140, 62.073], ["M6", 89.540, 62.073], ["M6", 94.940, 62.073],
+  ["M6", 100.340, 62.073], ["M6", 105.740, 62.073], ["M6", 111.140, 62.073], ["M6", 116.540, 62.073],
+  ["M6", 3.140, 67.473], ["M6", 8.540, 67.473], ["M6", 13.940, 67.473], ["M6", 19.340, 67.473],
+  ["M6", 24.740, 67.473], ["M6", 30.140, 67.473], ["M6", 35.540, 67.473], ["M6", 40.940, 67.473],
+  ["M6", 46.340, 67.473], ["M6", 51.740, 67.473], ["M6", 57.140, 67.473], ["M6", 62.540, 67.473],
+  ["M6", 67.940, 67.473], ["M6", 73.340, 67.473], ["M6", 78.740, 67.473], ["M6", 84.140, 67.473],
+  ["M6", 89.540, 67.473], ["M6", 94.940, 67.473], ["M6", 100.340, 67.473], ["M6", 105.740, 67.473],
+  ["M6", 111.140, 67.473], ["M6", 116.540, 67.473], ["M6", 3.140, 72.873], ["M6", 8.540, 72.873],
+  ["M6", 13.940, 72.873], ["M6", 19.340, 72.873], ["M6", 24.740, 72.873], ["M6", 30.140, 72.873],
+  ["M6", 35.540, 72.873], ["M6", 40.940, 72.873], ["M6", 46.340, 72.873], ["M6", 51.740, 72.873],
+  ["M6", 57.140, 72.873], ["M6", 62.540, 72.873], ["M6", 67.940, 72.873], ["M6", 73.340, 72.873],
+  ["M6", 78.740, 72.873], ["M6", 84.140, 72.873], ["M6", 89.540, 72.873], ["M6", 94.940, 72.873],
+  ["M6", 100.340, 72.873], ["M6", 105.740, 72.873], ["M6", 111.140, 72.873], ["M6", 116.540, 72.873],
+  ["M6", 3.140, 78.273], ["M6", 8.540, 78.273], ["M6", 13.940, 78.273], ["M6", 19.340, 78.273],
+  ["M6", 24.740, 78.273], ["M6", 30.140, 78.273], ["M6", 35.540, 78.273], ["M6", 40.940, 78.273],
+  ["M6", 46.340, 78.273], ["M6", 51.740, 78.273], ["M6", 57.140, 78.273], ["M6", 62.540, 78.273],
+  ["M6", 67.940, 78.273], ["M6", 73.340, 78.273], ["M6", 78.740, 78.273], ["M6", 84.140, 78.273],
+  ["M6", 89.540, 78.273], ["M6", 94.940, 78.273], ["M6", 100.340, 78.273], ["M6", 105.740, 78.273],
+  ["M6", 111.140, 78.273], ["M6", 116.540, 78.273], ["M6", 3.140, 83.673], ["M6", 8.540, 83.673],
+  ["M6", 13.940, 83.673], ["M6", 19.340, 83.673], ["M6", 24.740, 83.673], ["M6", 30.140, 83.673],
+  ["M6", 35.540, 83.673], ["M6", 40.940, 83.673], ["M6", 46.340, 83.673], ["M6", 51.740, 83.673],
+  ["M6", 57.140, 83.673], ["M6", 62.540, 83.673], ["M6", 67.940, 83.673], ["M6", 73.340, 83.673],
+  ["M6", 78.740, 83.673], ["M6", 84.140, 83.673], ["M6", 89.540, 83.673], ["M6", 94.940, 83.673],
+  ["M6", 100.340, 83.673], ["M6", 105.740, 83.673], ["M6", 111.140, 83.673], ["M6", 116.540, 83.673],
+  ["M6", 3.140, 89.073], ["M6", 8.540, 89.073], ["M6", 13.940, 89.073], ["M6", 19.340, 89.073],
+  ["M6", 24.740, 89.073], ["M6", 30.140, 89.073], ["M6", 35.540, 89.073], ["M6", 40.940, 89.073],
+  ["M6", 46.340, 89.073], ["M6", 51.740, 89.073], ["M6", 57.140, 89.073], ["M6", 62.540, 89.073],
+  ["M6", 67.940, 89.073], ["M6", 73.340, 89.073], ["M6", 78.740, 89.073], ["M6", 84.140, 89.073],
+  ["M6", 89.540, 89.073], ["M6", 94.940, 89.073], ["M6", 100.340, 89.073], ["M6", 105.740, 89.073],
+  ["M6", 111.140, 89.073], ["M6", 116.540, 89.073], ["M6", 3.140, 94.473], ["M6", 8.540, 94.473],
+  ["M6", 13.940, 94.473], ["M6", 19.340, 94.473], ["M6", 24.740, 94.473], ["M6", 30.140, 94.473],
+  ["M6", 35.540, 94.473], ["M6", 40.940, 94.473], ["M6", 46.340, 94.473], ["M6", 51.740, 94.473],
+  ["M6", 57.140, 94.473], ["M6", 62.540, 94.473], ["M6", 67.940, 94.473], ["M6", 73.340, 94.473],
+  ["M6", 78.740, 94.473], ["M6", 84.140, 94.473], ["M6", 89.540, 94.473], ["M6", 94.940, 94.473],
+  ["M6", 100.340, 94.473], ["M6", 105.740, 94.473], ["M6", 111.140, 94.473], ["M6", 116.540, 94.473],
+  ["M6", 3.140, 99.873], ["M6", 8.540, 99.873], ["M6", 13.940, 99.873], ["M6", 19.340, 99.873],
+  ["M6", 24.740, 99.873], ["M6", 30.140, 99.873], ["M6", 35.540, 99.873], ["M6", 40.940, 99.873],
+  ["M6", 46.340, 99.873], ["M6", 51.740, 99.873], ["M6", 57.140, 99.873], ["M6", 62.540, 99.873],
+  ["M6", 67.940, 99.873], ["M6", 73.340, 99.873], ["M6", 78.740, 99.873], ["M6", 84.140, 99.873],
+  ["M6", 89.540, 99.873], ["M6", 94.940, 99.873], ["M6", 100.340, 99.873], ["M6", 105.740, 99.873],
+  ["M6", 111.140, 99.873], ["M6", 116.540, 99.873], ["M6", 3.140, 105.273], ["M6", 8.540, 105.273],
+  ["M6", 13.940, 105.273], ["M6", 19.340, 105.273], ["M6", 24.740, 105.273], ["M6", 30.140, 105.273],
+  ["M6", 35.540, 105.273], ["M6", 40.940, 105.273], ["M6", 46.340, 105.273], ["M6", 51.740, 105.273],
+  ["M6", 57.140, 105.273], ["M6", 62.540, 105.273], ["M6", 67.940, 105.273], ["M6", 73.340, 105.273],
+  ["M6", 78.740, 105.273], ["M6", 84.140, 105.273], ["M6", 89.540, 105.273], ["M6", 94.940, 105.273],
+  ["M6", 100.340, 105.273], ["M6", 105.740, 105.273], ["M6", 111.140, 105.273], ["M6", 116.540, 105.273],
+  ["M6", 3.140, 110.673], ["M6", 8.540, 110.673], ["M6", 13.940, 110.673], ["M6", 19.340, 110.673],
+  ["M6", 24.740, 110.673], ["M6", 30.140, 110.673], ["M6", 35.540, 110.673], ["M6", 40.940, 110.673],
+  ["M6", 46.340, 110.673], ["M6", 51.740, 110.673], ["M6", 57.140, 110.673], ["M6", 62.540, 110.673],
+  ["M6", 67.940, 110.673], ["M6", 73.340, 110.673], ["M6", 78.740, 110.673], ["M6", 84.140, 110.673],
+  ["M6", 89.540, 110.673], ["M6", 94.940, 110.673], ["M6", 100.340, 110.673], ["M6", 105.740, 110.673],
+  ["M6", 111.140, 110.673], ["M6", 116.540, 110.673], ["M6", 3.140, 116.073], ["M6", 8.540, 116.073],
+  ["M6", 13.940, 116.073], ["M6", 19.340, 116.073], ["M6", 24.740, 116.073], ["M6", 30.140, 116.073],
+  ["M6", 35.540, 116.073], ["M6", 40.940, 116.073], ["M6", 46.340, 116.073], ["M6", 51.740, 116.073],
+  ["M6", 57.140, 116.073], ["M6", 62.540, 116.073], ["M6", 67.940, 116.073], ["M6", 73.340, 116.073],
+  ["M6", 78.740, 116.073], ["M6", 84.140, 116.073], ["M6", 89.540, 116.073], ["M6", 94.940, 116.073],
+  ["M6", 100.340, 116.073], ["M6", 105.740, 116.073], ["M6", 111.140, 116.073], ["M6", 116.540, 116.073],
 ]

@@ -93,82 +93,85 @@ from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 # bump landings on the M9 mesh, written by scripts/top_power_sources.tcl: 19 VDD and 20 VSS bumps at 50 um pitch, 16 um landings
 sources.VDD = [
-  ["M9", 35.026, 9.610], ["M9", 35.026, 13.610], ["M9", 35.026, 17.610], ["M9", 29.026, 9.610],
-  ["M9", 29.026, 13.610], ["M9", 29.026, 17.610], ["M9", 35.026, 109.610], ["M9", 35.026, 113.610],
-  ["M9", 35.026, 117.610], ["M9", 29.026, 109.610], ["M9", 29.026, 113.610], ["M9", 29.026, 117.610],
-  ["M9", 35.026, 209.610], ["M9", 35.026, 213.610], ["M9", 35.026, 217.610], ["M9", 29.026, 209.610],
-  ["M9", 29.026, 213.610], ["M9", 29.026, 217.610], ["M9", 89.026, 59.610], ["M9", 89.026, 63.610],
-  ["M9", 89.026, 67.610], ["M9", 83.026, 59.610], ["M9", 83.026, 63.610], ["M9", 83.026, 67.610],
-  ["M9", 77.026, 59.610], ["M9", 77.026, 63.610], ["M9", 77.026, 67.610], ["M9", 89.026, 159.610],
-  ["M9", 89.026, 163.610], ["M9", 89.026, 167.610], ["M9", 83.026, 159.610], ["M9", 83.026, 163.610],
-  ["M9", 83.026, 167.610], ["M9", 77.026, 159.610], ["M9", 77.026, 163.610], ["M9", 77.026, 167.610],
-  ["M9", 89.026, 259.610], ["M9", 89.026, 263.610], ["M9", 89.026, 267.610], ["M9", 83.026, 259.610],
-  ["M9", 83.026, 263.610], ["M9", 83.026, 267.610], ["M9", 77.026, 259.610], ["M9", 77.026, 263.610],
-  ["M9", 77.026, 267.610], ["M9", 137.026, 9.610], ["M9", 137.026, 13.610], ["M9", 137.026, 17.610],
-  ["M9", 131.026, 9.610], ["M9", 131.026, 13.610], ["M9", 131.026, 17.610], ["M9", 125.026, 9.610],
-  ["M9", 125.026, 13.610], ["M9", 125.026, 17.610], ["M9", 137.026, 109.610], ["M9", 137.026, 113.610],
-  ["M9", 137.026, 117.610], ["M9", 131.026, 109.610], ["M9", 131.026, 113.610], ["M9", 131.026, 117.610],
-  ["M9", 125.026, 109.610], ["M9", 125.026, 113.610], ["M9", 125.026, 117.610], ["M9", 137.026, 209.610],
-  ["M9", 137.026, 213.610], ["M9", 137.026, 217.610], ["M9", 131.026, 209.610], ["M9", 131.026, 213.610],
-  ["M9", 131.026, 217.610], ["M9", 125.026, 209.610], ["M9", 125.026, 213.610], ["M9", 125.026, 217.610],
-  ["M9", 185.026, 59.610], ["M9", 185.026, 63.610], ["M9", 185.026, 67.610], ["M9", 179.026, 59.610],
-  ["M9", 179.026, 63.610], ["M9", 179.026, 67.610], ["M9", 185.026, 159.610], ["M9", 185.026, 163.610],
-  ["M9", 185.026, 167.610], ["M9", 179.026, 159.610], ["M9", 179.026, 163.610], ["M9", 179.026, 167.610],
-  ["M9", 185.026, 259.610], ["M9", 185.026, 263.610], ["M9", 185.026, 267.610], ["M9", 179.026, 259.610],
-  ["M9", 179.026, 263.610], ["M9", 179.026, 267.610], ["M9", 239.026, 9.610], ["M9", 239.026, 13.610],
-  ["M9", 239.026, 17.610], ["M9", 233.026, 9.610], ["M9", 233.026, 13.610], ["M9", 233.026, 17.610],
-  ["M9", 227.026, 9.610], ["M9", 227.026, 13.610], ["M9", 227.026, 17.610], ["M9", 239.026, 109.610],
-  ["M9", 239.026, 113.610], ["M9", 239.026, 117.610], ["M9", 233.026, 109.610], ["M9", 233.026, 113.610],
-  ["M9", 233.026, 117.610], ["M9", 227.026, 109.610], ["M9", 227.026, 113.610], ["M9", 227.026, 117.610],
-  ["M9", 239.026, 209.610], ["M9", 239.026, 213.610], ["M9", 239.026, 217.610], ["M9", 233.026, 209.610],
-  ["M9", 233.026, 213.610], ["M9", 233.026, 217.610], ["M9", 227.026, 209.610], ["M9", 227.026, 213.610],
-  ["M9", 227.026, 217.610], ["M9", 287.026, 59.610], ["M9", 287.026, 63.610], ["M9", 287.026, 67.610],
-  ["M9", 281.026, 59.610], ["M9", 281.026, 63.610], ["M9", 281.026, 67.610], ["M9", 275.026, 59.610],
-  ["M9", 275.026, 63.610], ["M9", 275.026, 67.610], ["M9", 335.026, 9.610], ["M9", 335.026, 13.610],
-  ["M9", 335.026, 17.610], ["M9", 329.026, 9.610], ["M9", 329.026, 13.610], ["M9", 329.026, 17.610],
-  ["M9", 335.026, 109.610], ["M9", 335.026, 113.610], ["M9", 335.026, 117.610], ["M9", 329.026, 109.610],
-  ["M9", 329.026, 113.610], ["M9", 329.026, 117.610], ["M9", 389.026, 59.610], ["M9", 389.026, 63.610],
-  ["M9", 389.026, 67.610], ["M9", 383.026, 59.610], ["M9", 383.026, 63.610], ["M9", 383.026, 67.610],
-  ["M9", 377.026, 59.610], ["M9", 377.026, 63.610], ["M9", 377.026, 67.610],
+  ["M9", 41.026, 9.880], ["M9", 41.026, 13.880], ["M9", 41.026, 17.880], ["M9", 35.026, 9.880],
+  ["M9", 35.026, 13.880], ["M9", 35.026, 17.880], ["M9", 29.026, 9.880], ["M9", 29.026, 13.880],
+  ["M9", 29.026, 17.880], ["M9", 41.026, 109.880], ["M9", 41.026, 113.880], ["M9", 41.026, 117.880],
+  ["M9", 35.026, 109.880], ["M9", 35.026, 113.880], ["M9", 35.026, 117.880], ["M9", 29.026, 109.880],
+  ["M9", 29.026, 113.880], ["M9", 29.026, 117.880], ["M9", 41.026, 209.880], ["M9", 41.026, 213.880],
+  ["M9", 41.026, 217.880], ["M9", 35.026, 209.880], ["M9", 35.026, 213.880], ["M9", 35.026, 217.880],
+  ["M9", 29.026, 209.880], ["M9", 29.026, 213.880], ["M9", 29.026, 217.880], ["M9", 89.026, 59.880],
+  ["M9", 89.026, 63.880], ["M9", 89.026, 67.880], ["M9", 83.026, 59.880], ["M9", 83.026, 63.880],
+  ["M9", 83.026, 67.880], ["M9", 77.026, 59.880], ["M9", 77.026, 63.880], ["M9", 77.026, 67.880],
+  ["M9", 89.026, 159.880], ["M9", 89.026, 163.880], ["M9", 89.026, 167.880], ["M9", 83.026, 159.880],
+  ["M9", 83.026, 163.880], ["M9", 83.026, 167.880], ["M9", 77.026, 159.880], ["M9", 77.026, 163.880],
+  ["M9", 77.026, 167.880], ["M9", 89.026, 259.880], ["M9", 89.026, 263.880], ["M9", 89.026, 267.880],
+  ["M9", 83.026, 259.880], ["M9", 83.026, 263.880], ["M9", 83.026, 267.880], ["M9", 77.026, 259.880],
+  ["M9", 77.026, 263.880], ["M9", 77.026, 267.880], ["M9", 137.026, 9.880], ["M9", 137.026, 13.880],
+  ["M9", 137.026, 17.880], ["M9", 131.026, 9.880], ["M9", 131.026, 13.880], ["M9", 131.026, 17.880],
+  ["M9", 137.026, 109.880], ["M9", 137.026, 113.880], ["M9", 137.026, 117.880], ["M9", 131.026, 109.880],
+  ["M9", 131.026, 113.880], ["M9", 131.026, 117.880], ["M9", 137.026, 209.880], ["M9", 137.026, 213.880],
+  ["M9", 137.026, 217.880], ["M9", 131.026, 209.880], ["M9", 131.026, 213.880], ["M9", 131.026, 217.880],
+  ["M9", 191.026, 59.880], ["M9", 191.026, 63.880], ["M9", 191.026, 67.880], ["M9", 185.026, 59.880],
+  ["M9", 185.026, 63.880], ["M9", 185.026, 67.880], ["M9", 179.026, 59.880], ["M9", 179.026, 63.880],
+  ["M9", 179.026, 67.880], ["M9", 191.026, 159.880], ["M9", 191.026, 163.880], ["M9", 191.026, 167.880],
+  ["M9", 185.026, 159.880], ["M9", 185.026, 163.880], ["M9", 185.026, 167.880], ["M9", 179.026, 159.880],
+  ["M9", 179.026, 163.880], ["M9", 179.026, 167.880], ["M9", 191.026, 259.880], ["M9", 191.026, 263.880],
+  ["M9", 191.026, 267.880], ["M9", 185.026, 259.880], ["M9", 185.026, 263.880], ["M9", 185.026, 267.880],
+  ["M9", 179.026, 259.880], ["M9", 179.026, 263.880], ["M9", 179.026, 267.880], ["M9", 239.026, 9.880],
+  ["M9", 239.026, 13.880], ["M9", 239.026, 17.880], ["M9", 233.026, 9.880], ["M9", 233.026, 13.880],
+  ["M9", 233.026, 17.880], ["M9", 227.026, 9.880], ["M9", 227.026, 13.880], ["M9", 227.026, 17.880],
+  ["M9", 239.026, 109.880], ["M9", 239.026, 113.880], ["M9", 239.026, 117.880], ["M9", 233.026, 109.880],
+  ["M9", 233.026, 113.880], ["M9", 233.026, 117.880], ["M9", 227.026, 109.880], ["M9", 227.026, 113.880],
+  ["M9", 227.026, 117.880], ["M9", 239.026, 209.880], ["M9", 239.026, 213.880], ["M9", 239.026, 217.880],
+  ["M9", 233.026, 209.880], ["M9", 233.026, 213.880], ["M9", 233.026, 217.880], ["M9", 227.026, 209.880],
+  ["M9", 227.026, 213.880], ["M9", 227.026, 217.880], ["M9", 287.026, 59.880], ["M9", 287.026, 63.880],
+  ["M9", 287.026, 67.880], ["M9", 281.026, 59.880], ["M9", 281.026, 63.880], ["M9", 281.026, 67.880],
+  ["M9", 341.026, 9.880], ["M9", 341.026, 13.880], ["M9", 341.026, 17.880], ["M9", 335.026, 9.880],
+  ["M9", 335.026, 13.880], ["M9", 335.026, 17.880], ["M9", 329.026, 9.880], ["M9", 329.026, 13.880],
+  ["M9", 329.026, 17.880], ["M9", 341.026, 109.880], ["M9", 341.026, 113.880], ["M9", 341.026, 117.880],
+  ["M9", 335.026, 109.880], ["M9", 335.026, 113.880], ["M9", 335.026, 117.880], ["M9", 329.026, 109.880],
+  ["M9", 329.026, 113.880], ["M9", 329.026, 117.880], ["M9", 389.026, 59.880], ["M9", 389.026, 63.880],
+  ["M9", 389.026, 67.880], ["M9", 383.026, 59.880], ["M9", 383.026, 63.880], ["M9", 383.026, 67.880],
+  ["M9", 377.026, 59.880], ["M9", 377.026, 63.880], ["M9", 377.026, 67.880],
 ]
 sources.VSS = [
-  ["M9", 38.026, 59.610], ["M9", 38.026, 63.610], ["M9", 38.026, 67.610], ["M9", 32.026, 59.610],
-  ["M9", 32.026, 63.610], ["M9", 32.026, 67.610], ["M9", 26.026, 59.610], ["M9", 26.026, 63.610],
-  ["M9", 26.026, 67.610], ["M9", 38.026, 159.610], ["M9", 38.026, 163.610], ["M9", 38.026, 167.610],
-  ["M9", 32.026, 159.610], ["M9", 32.026, 163.610], ["M9", 32.026, 167.610], ["M9", 26.026, 159.610],
-  ["M9", 26.026, 163.610], ["M9", 26.026, 167.610], ["M9", 38.026, 259.610], ["M9", 38.026, 263.610],
-  ["M9", 38.026, 267.610], ["M9", 32.026, 259.610], ["M9", 32.026, 263.610], ["M9", 32.026, 267.610],
-  ["M9", 26.026, 259.610], ["M9", 26.026, 263.610], ["M9", 26.026, 267.610], ["M9", 86.026, 9.610],
-  ["M9", 86.026, 13.610], ["M9", 86.026, 17.610], ["M9", 80.026, 9.610], ["M9", 80.026, 13.610],
-  ["M9", 80.026, 17.610], ["M9", 86.026, 109.610], ["M9", 86.026, 113.610], ["M9", 86.026, 117.610],
-  ["M9", 80.026, 109.610], ["M9", 80.026, 113.610], ["M9", 80.026, 117.610], ["M9", 86.026, 209.610],
-  ["M9", 86.026, 213.610], ["M9", 86.026, 217.610], ["M9", 80.026, 209.610], ["M9", 80.026, 213.610],
-  ["M9", 80.026, 217.610], ["M9", 140.026, 59.610], ["M9", 140.026, 63.610], ["M9", 140.026, 67.610],
-  ["M9", 134.026, 59.610], ["M9", 134.026, 63.610], ["M9", 134.026, 67.610], ["M9", 128.026, 59.610],
-  ["M9", 128.026, 63.610], ["M9", 128.026, 67.610], ["M9", 140.026, 159.610], ["M9", 140.026, 163.610],
-  ["M9", 140.026, 167.610], ["M9", 134.026, 159.610], ["M9", 134.026, 163.610], ["M9", 134.026, 167.610],
-  ["M9", 128.026, 159.610], ["M9", 128.026, 163.610], ["M9", 128.026, 167.610], ["M9", 140.026, 259.610],
-  ["M9", 140.026, 263.610], ["M9", 140.026, 267.610], ["M9", 134.026, 259.610], ["M9", 134.026, 263.610],
-  ["M9", 134.026, 267.610], ["M9", 128.026, 259.610], ["M9", 128.026, 263.610], ["M9", 128.026, 267.610],
-  ["M9", 188.026, 9.610], ["M9", 188.026, 13.610], ["M9", 188.026, 17.610], ["M9", 182.026, 9.610],
-  ["M9", 182.026, 13.610], ["M9", 182.026, 17.610], ["M9", 176.026, 9.610], ["M9", 176.026, 13.610],
-  ["M9", 176.026, 17.610], ["M9", 188.026, 109.610], ["M9", 188.026, 113.610], ["M9", 188.026, 117.610],
-  ["M9", 182.026, 109.610], ["M9", 182.026, 113.610], ["M9", 182.026, 117.610], ["M9", 176.026, 109.610],
-  ["M9", 176.026, 113.610], ["M9", 176.026, 117.610], ["M9", 188.026, 209.610], ["M9", 188.026, 213.610],
-  ["M9", 188.026, 217.610], ["M9", 182.026, 209.610], ["M9", 182.026, 213.610], ["M9", 182.026, 217.610],
-  ["M9", 176.026, 209.610], ["M9", 176.026, 213.610], ["M9", 176.026, 217.610], ["M9", 236.026, 59.610],
-  ["M9", 236.026, 63.610], ["M9", 236.026, 67.610], ["M9", 230.026, 59.610], ["M9", 230.026, 63.610],
-  ["M9", 230.026, 67.610], ["M9", 236.026, 159.610], ["M9", 236.026, 163.610], ["M9", 236.026, 167.610],
-  ["M9", 230.026, 159.610], ["M9", 230.026, 163.610], ["M9", 230.026, 167.610], ["M9", 236.026, 259.610],
-  ["M9", 236.026, 263.610], ["M9", 236.026, 267.610], ["M9", 230.026, 259.610], ["M9", 230.026, 263.610],
-  ["M9", 230.026, 267.610], ["M9", 290.026, 9.610], ["M9", 290.026, 13.610], ["M9", 290.026, 17.610],
-  ["M9", 284.026, 9.610], ["M9", 284.026, 13.610], ["M9", 284.026, 17.610], ["M9", 278.026, 9.610],
-  ["M9", 278.026, 13.610], ["M9", 278.026, 17.610], ["M9", 290.026, 109.610], ["M9", 290.026, 113.610],
-  ["M9", 290.026, 117.610], ["M9", 284.026, 109.610], ["M9", 284.026, 113.610], ["M9", 284.026, 117.610],
-  ["M9", 278.026, 109.610], ["M9", 278.026, 113.610], ["M9", 278.026, 117.610], ["M9", 338.026, 59.610],
-  ["M9", 338.026, 63.610], ["M9", 338.026, 67.610], ["M9", 332.026, 59.610], ["M9", 332.026, 63.610],
-  ["M9", 332.026, 67.610], ["M9", 326.026, 59.610], ["M9", 326.026, 63.610], ["M9", 326.026, 67.610],
-  ["M9", 386.026, 9.610], ["M9", 386.026, 13.610], ["M9", 386.026, 17.610], ["M9", 380.026, 9.610],
-  ["M9", 380.026, 13.610], ["M9", 380.026, 17.610], ["M9", 386.026, 109.610], ["M9", 386.026, 113.610],
-  ["M9", 386.026, 117.610], ["M9", 380.026, 109.610], ["M9", 380.026, 113.610], ["M9", 380.026, 117.610],
+  ["M9", 38.026, 59.880], ["M9", 38.026, 63.880], ["M9", 38.026, 67.880], ["M9", 32.026, 59.880],
+  ["M9", 32.026, 63.880], ["M9", 32.026, 67.880], ["M9", 26.026, 59.880], ["M9", 26.026, 63.880],
+  ["M9", 26.026, 67.880], ["M9", 38.026, 159.880], ["M9", 38.026, 163.880], ["M9", 38.026, 167.880],
+  ["M9", 32.026, 159.880], ["M9", 32.026, 163.880], ["M9", 32.026, 167.880], ["M9", 26.026, 159.880],
+  ["M9", 26.026, 163.880], ["M9", 26.026, 167.880], ["M9", 38.026, 259.880], ["M9", 38.026, 263.880],
+  ["M9", 38.026, 267.880], ["M9", 32.026, 259.880], ["M9", 32.026, 263.880], ["M9", 32.026, 267.880],
+  ["M9", 26.026, 259.880], ["M9", 26.026, 263.880], ["M9", 26.026, 267.880], ["M9", 86.026, 9.880],
+  ["M9", 86.026, 13.880], ["M9", 86.026, 17.880], ["M9", 80.026, 9.880], ["M9", 80.026, 13.880],
+  ["M9", 80.026, 17.880], ["M9", 86.026, 109.880], ["M9", 86.026, 113.880], ["M9", 86.026, 117.880],
+  ["M9", 80.026, 109.880], ["M9", 80.026, 113.880], ["M9", 80.026, 117.880], ["M9", 86.026, 209.880],
+  ["M9", 86.026, 213.880], ["M9", 86.026, 217.880], ["M9", 80.026, 209.880], ["M9", 80.026, 213.880],
+  ["M9", 80.026, 217.880], ["M9", 140.026, 59.880], ["M9", 140.026, 63.880], ["M9", 140.026, 67.880],
+  ["M9", 134.026, 59.880], ["M9", 134.026, 63.880], ["M9", 134.026, 67.880], ["M9", 128.026, 59.880],
+  ["M9", 128.026, 63.880], ["M9", 128.026, 67.880], ["M9", 140.026, 159.880], ["M9", 140.026, 163.880],
+  ["M9", 140.026, 167.880], ["M9", 134.026, 159.880], ["M9", 134.026, 163.880], ["M9", 134.026, 167.880],
+  ["M9", 128.026, 159.880], ["M9", 128.026, 163.880], ["M9", 128.026, 167.880], ["M9", 140.026, 259.880],
+  ["M9", 140.026, 263.880], ["M9", 140.026, 267.880], ["M9", 134.026, 259.880], ["M9", 134.026, 263.880],
+  ["M9", 134.026, 267.880], ["M9", 128.026, 259.880], ["M9", 128.026, 263.880], ["M9", 128.026, 267.880],
+  ["M9", 188.026, 9.880], ["M9", 188.026, 13.880], ["M9", 188.026, 17.880], ["M9", 182.026, 9.880],
+  ["M9", 182.026, 13.880], ["M9", 182.026, 17.880], ["M9", 176.026, 9.880], ["M9", 176.026, 13.880],
+  ["M9", 176.026, 17.880], ["M9", 188.026, 109.880], ["M9", 188.026, 113.880], ["M9", 188.026, 117.880],
+  ["M9", 182.026, 109.880], ["M9", 182.026, 113.880], ["M9", 182.026, 117.880], ["M9", 176.026, 109.880],
+  ["M9", 176.026, 113.880], ["M9", 176.026, 117.880], ["M9", 188.026, 209.880], ["M9", 188.026, 213.880],
+  ["M9", 188.026, 217.880], ["M9", 182.026, 209.880], ["M9", 182.026, 213.880], ["M9", 182.026, 217.880],
+  ["M9", 176.026, 209.880], ["M9", 176.026, 213.880], ["M9", 176.026, 217.880], ["M9", 236.026, 59.880],
+  ["M9", 236.026, 63.880], ["M9", 236.026, 67.880], ["M9", 230.026, 59.880], ["M9", 230.026, 63.880],
+  ["M9", 230.026, 67.880], ["M9", 236.026, 159.880], ["M9", 236.026, 163.880], ["M9", 236.026, 167.880],
+  ["M9", 230.026, 159.880], ["M9", 230.026, 163.880], ["M9", 230.026, 167.880], ["M9", 236.026, 259.880],
+  ["M9", 236.026, 263.880], ["M9", 236.026, 267.880], ["M9", 230.026, 259.880], ["M9", 230.026, 263.880],
+  ["M9", 230.026, 267.880], ["M9", 290.026, 9.880], ["M9", 290.026, 13.880], ["M9", 290.026, 17.880],
+  ["M9", 284.026, 9.880], ["M9", 284.026, 13.880], ["M9", 284.026, 17.880], ["M9", 278.026, 9.880],
+  ["M9", 278.026, 13.880], ["M9", 278.026, 17.880], ["M9", 290.026, 109.880], ["M9", 290.026, 113.880],
+  ["M9", 290.026, 117.880], ["M9", 284.026, 109.880], ["M9", 284.026, 113.880], ["M9", 284.026, 117.880],
+  ["M9", 278.026, 109.880], ["M9", 278.026, 113.880], ["M9", 278.026, 117.880], ["M9", 338.026, 59.880],
+  ["M9", 338.026, 63.880], ["M9", 338.026, 67.880], ["M9", 332.026, 59.880], ["M9", 332.026, 63.880],
+  ["M9", 332.026, 67.880], ["M9", 326.026, 59.880], ["M9", 326.026, 63.880], ["M9", 326.026, 67.880],
+  ["M9", 386.026, 9.880], ["M9", 386.026, 13.880], ["M9", 386.026, 17.880], ["M9", 380.026, 9.880],
+  ["M9", 380.026, 13.880], ["M9", 380.026, 17.880], ["M9", 386.026, 109.880], ["M9", 386.026, 113.880],
+  ["M9", 386.026, 117.880], ["M9", 380.026, 109.880], ["M9", 380.026, 113.880], ["M9", 380.026, 117.880],
 ]
