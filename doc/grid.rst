@@ -14,8 +14,8 @@ Bump array
 Bumps stand at a 50 um pitch in both directions, and the array is centred on
 the die. A bump is placed wherever its 16 um landing lies on the M8 and M9
 mesh, which ends 1 um inside the die, and off the notch
-(``flow/top/bumps.tcl``). On the 415.8 x 277.2 um die this gives eight
-columns from x = 32.9 um and six rows from y = 13.6 um, 48 places of which
+(``flow/top/bumps.tcl``). On the 416.6 x 277.8 um die this gives eight
+columns from x = 33.3 um and six rows from y = 13.9 um, 48 places of which
 nine lie over the notch. ``VDD`` and ``VSS`` alternate in both directions,
 so every bump's four neighbours are on the other net. ``VDD`` has 19 bumps
 and ``VSS`` 20.
@@ -25,15 +25,15 @@ and ``VSS`` 20.
    :stub-columns: 1
 
    * - y \\ x
-     - 32.9
-     - 82.9
-     - 132.9
-     - 182.9
-     - 232.9
-     - 282.9
-     - 332.9
-     - 382.9
-   * - 263.6
+     - 33.3
+     - 83.3
+     - 133.3
+     - 183.3
+     - 233.3
+     - 283.3
+     - 333.3
+     - 383.3
+   * - 263.9
      - VSS
      - VDD
      - VSS
@@ -42,7 +42,7 @@ and ``VSS`` 20.
      - notch
      - notch
      - notch
-   * - 213.6
+   * - 213.9
      - VDD
      - VSS
      - VDD
@@ -51,7 +51,7 @@ and ``VSS`` 20.
      - notch
      - notch
      - notch
-   * - 163.6
+   * - 163.9
      - VSS
      - VDD
      - VSS
@@ -60,7 +60,7 @@ and ``VSS`` 20.
      - notch
      - notch
      - notch
-   * - 113.6
+   * - 113.9
      - VDD
      - VSS
      - VDD
@@ -69,7 +69,7 @@ and ``VSS`` 20.
      - VSS
      - VDD
      - VSS
-   * - 63.6
+   * - 63.9
      - VSS
      - VDD
      - VSS
@@ -78,7 +78,7 @@ and ``VSS`` 20.
      - VDD
      - VSS
      - VDD
-   * - 13.6
+   * - 13.9
      - VDD
      - VSS
      - VDD
@@ -95,7 +95,7 @@ sources of ``signoff/qps_top.toml`` from the routed database.
 
 The five queue register files draw 27.7 mW between them, the densest load
 of the top. Their row is centred on the bump row nearest the middle of T1
-(y = 213.6 um) and spread across T1's width, which puts bumps of both nets
+(y = 213.9 um) and spread across T1's width, which puts bumps of both nets
 beside the row instead of one row of bumps below it, as on T1's top edge
 before.
 
@@ -244,17 +244,17 @@ by its 22 pins of each net:
    * - Quantity
      - Value
    * - slice power at peak (the slice's sign-off run)
-     - 49.0 mW, 70.0 mA at 0.7 V
-   * - current per M6 pin, over 118.4 um
-     - 3.18 mA, 26.9 uA/um
+     - 51.5 mW, 73.6 mA at 0.7 V
+   * - current per M6 pin, over 118.7 um
+     - 3.35 mA, 28.2 uA/um
    * - M6 pin resistance (0.38 ohm a square, 0.288 um wide)
      - 1.32 ohm/um
    * - drop midway between crossings, j R L\ :sup:`2` / 8
-     - 0.13 mV, 0.019% at peak
+     - 0.14 mV, 0.019% at peak
    * - drop at a pin end 5.4 um beyond the last crossing, j R L\ :sup:`2` / 2
-     - 0.52 mV, 0.074% at peak
+     - 0.54 mV, 0.077% at peak
 
-The M6 pins between crossings take about a tenth of the slice's 0.6% limit
+The M6 pins between crossings take about an eighth of the slice's 0.6% limit
 at the worst phase. The slice's own IR run is fed at the crossings of that
 phase, so it contains this drop.
 
@@ -302,29 +302,32 @@ corner, 0.7 V.
      - Worst place
    * - slice
      - ``VDD``
-     - 2.84 mV, 0.41%
-     - 0.51%
+     - 2.80 mV, 0.40%
+     - 0.50%
      - ``meta_store`` register file
    * - slice
      - ``VSS``
-     - 2.69 mV, 0.38%
-     - 0.48%
-     - ``data_store[1]`` register file
+     - 2.63 mV, 0.38%
+     - 0.47%
+     - ``meta_store`` register file
    * - top
      - ``VDD``
-     - 9.34 mV, 1.33%
-     - 1.67%
-     - ``data_bank[1]`` queue register file (172.9, 213.8)
+     - 9.24 mV, 1.32%
+     - 1.65%
+     - ``data_bank[1]`` queue register file (173.2, 214.1)
    * - top
      - ``VSS``
-     - 11.10 mV, 1.58%
-     - 1.98%
-     - beside the metadata register file, at the notch's edge (246.1, 208.4)
+     - 10.12 mV, 1.45%
+     - 1.81%
+     - metadata queue register file, next to the notch (239.8, 213.7)
 
-Both levels meet their shares. In the top's run each slice draws the 49.0 mW
+Both levels meet their shares. In the top's run each slice draws the 51.5 mW
 of its own sign-off run on the same GDS, and each queue register file draws
-5.5 mW. The figures come from the whole sign-off runs of the clean build
-(commit ``e3fafcd``, ``runs/signoff_01_clean.rst``).
+5.5 mW. The figures come from the whole sign-off runs of the development
+build of release 1.1 (``runs/signoff_06_development.rst``), fed at the
+points that ``scripts/slice_power_sources.tcl`` and
+``scripts/top_power_sources.tcl`` printed from that build's final
+databases.
 
 .. figure:: grid_ir_slice_vdd.png
 

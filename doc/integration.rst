@@ -7,9 +7,9 @@ files. It has one clock, one reset, two AXI4-Stream ports with their stall
 vectors, and 16 scan chains. Supply comes from the bump array of the chip onto
 the M9 mesh of the block. The eight blocks are identical, and everything below
 is given for one block in orientation R0, in um from the lower-left corner of
-its die. The figures come from the clean build (commit e3fafcd), in which
-``make signoff`` built both levels from a fresh checkout, and from its
-sign-off, which ends in SIGNOFF PASS at both levels.
+its die. The figures come from the development build of release 1.1
+(``runs/signoff_06_development.rst``), which ``make signoff-record`` built,
+and from its sign-off runs, which end in SIGNOFF PASS at both levels.
 
 
 Outline and orientation
@@ -20,22 +20,22 @@ PCIe controller (``flow/top/floorplan.tcl``). The block is built and signed
 off in R0 only, and another orientation carries the pins, straps and bump
 sites below with it.
 
-.. list-table:: Outline of qps_top (clean build)
+.. list-table:: Outline of qps_top (development build of release 1.1)
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
      - Value
    * - die, bounding box
-     - 415.830 x 277.220
+     - 416.640 x 277.760
    * - notch
-     - 166.332 x 124.749, from (249.498, 152.471) to (415.830, 277.220)
+     - 166.656 x 124.992, from (249.984, 152.768) to (416.640, 277.760)
    * - outline, counter-clockwise
-     - (0, 0), (415.830, 0), (415.830, 152.471), (249.498, 152.471), (249.498,
-       277.220), (0, 277.220)
+     - (0, 0), (416.640, 0), (416.640, 152.768), (249.984, 152.768), (249.984,
+       277.760), (0, 277.760)
    * - core
      - about 1 um inside the die and the notch, bounding box (1.026, 1.080) to
-       (414.828, 276.210)
+       (415.638, 276.750)
 
 No cell, wire or strap of the block lies in the notch. The database of the
 block keeps a placement blockage and an obstruction on each layer over it, and
@@ -54,17 +54,17 @@ edge from 2 um beyond the inside corner. The ingress side faces the DMA
 engine, which abuts the vertical edge, and the egress side faces the result
 writer across the notch (``flow/top/pins.tcl``).
 
-.. list-table:: Signal pins (clean build)
+.. list-table:: Signal pins (development build of release 1.1)
    :header-rows: 1
    :widths: 26 22 52
 
    * - Edge
      - Pins
      - Placement
-   * - vertical, x = 249.498
+   * - vertical, x = 249.984
      - M4, 0.3 x 0.024, 0.336 pitch
      - Counted upward from the inside corner.
-   * - horizontal, y = 152.471
+   * - horizontal, y = 152.768
      - M5, 0.024 x 0.3, 0.48 pitch
      - Counted rightward from the inside corner.
 
@@ -78,68 +78,67 @@ writer across the notch (``flow/top/pins.tcl``).
      - Last centre
    * - ``clk``
      - vertical
-     - y = 154.620
+     - y = 154.956
      -
    * - ``rst_n``
      - vertical
-     - y = 154.956
+     - y = 155.292
      -
    * - ``scan_en``
      - vertical
-     - y = 155.292
+     - y = 155.628
      -
    * - ``scan_in[0]`` to ``[15]``
      - vertical
-     - y = 155.628
-     - y = 160.668
+     - y = 155.964
+     - y = 161.004
    * - ``dma_stall[0]`` to ``[7]``
      - vertical
-     - y = 161.004
-     - y = 163.356
+     - y = 161.340
+     - y = 163.692
    * - ``s_axis_tvalid``, ``s_axis_tlast``
      - vertical
-     - y = 163.692
      - y = 164.028
+     - y = 164.364
    * - ``s_axis_tuser[0]`` to ``[31]``
      - vertical
-     - y = 164.364
-     - y = 174.780
+     - y = 164.700
+     - y = 175.116
    * - ``s_axis_tdata[0]`` to ``[255]``
      - vertical
-     - y = 175.116
-     - y = 260.796
+     - y = 175.452
+     - y = 261.132
    * - ``scan_out[0]`` to ``[7]``
      - horizontal
-     - x = 251.772
-     - x = 255.132
+     - x = 252.252
+     - x = 255.612
    * - ``m_axis_tdata[0]`` to ``[255]``
      - horizontal
-     - x = 255.612
-     - x = 378.012
+     - x = 256.092
+     - x = 378.492
    * - ``m_axis_tuser[0]`` to ``[31]``
      - horizontal
-     - x = 378.492
-     - x = 393.372
+     - x = 378.972
+     - x = 393.852
    * - ``m_axis_tlast``, ``m_axis_tvalid``
      - horizontal
-     - x = 393.852
      - x = 394.332
+     - x = 394.812
    * - ``wr_stall[0]`` to ``[7]``
      - horizontal
-     - x = 394.812
-     - x = 398.172
+     - x = 395.292
+     - x = 398.652
    * - ``scan_out[8]`` to ``[15]``
      - horizontal
-     - x = 398.652
-     - x = 402.012
+     - x = 399.132
+     - x = 402.492
 
 In the database of the block the supply pins are the M9 straps of the mesh,
 1.8 um wide at a 6.0 um pitch, 69 for each net. ``VDD`` straps are centred at
 x = 5.026 + 6 *k* and ``VSS`` straps at x = 2.026 + 6 *k*. Left of the notch
-they run from y = 1.071 to 276.219, except the ``VSS`` strap at x = 248.026
-beside the edge of the notch, which ends at y = 152.980. Under the notch they
-end at y = 151.471. The abstract gives each net only the pieces of its straps
-under its bump landings.
+they run from y = 1.071 to 276.759, and under the notch they end at
+y = 151.768. The abstract gives each net only the pieces of its straps under
+its bump landings.
 
 
 Supply and bumps
@@ -147,10 +146,10 @@ Supply and bumps
 
 The block expects a bump wherever a 16 um landing on the 50 um bump array lies
 on its M9 mesh and off the notch (``flow/top/bumps.tcl``). The array is
-centred on the die, with bump centres at x = 32.915 + 50 *i* (*i* from 0 to 7)
-and y = 13.61 + 50 *j* (*j* from 0 to 5). Of those 48 sites, nine lie over the
+centred on the die, with bump centres at x = 33.32 + 50 *i* (*i* from 0 to 7)
+and y = 13.88 + 50 *j* (*j* from 0 to 5). Of those 48 sites, nine lie over the
 notch, which leaves 39 bumps, 19 on ``VDD`` and 20 on ``VSS``. The bump at
-(32.915, 13.61) is ``VDD``, and the nets alternate in both directions.
+(33.32, 13.88) is ``VDD``, and the nets alternate in both directions.
 *Jongsong-QPS power grid*, section Bump array, gives the net of each bump.
 
 Each of the eight placements must put these sites on the bump array of the
@@ -158,23 +157,23 @@ chip. The array has an even number of columns and of rows. A placement
 mirrored about one axis therefore finds ``VSS`` at the lower-left site where
 R0 has ``VDD``, while R180 keeps the pattern.
 
-.. list-table:: Power and static drop on the peak workload (clean build)
+.. list-table:: Power and static drop on the peak workload (development build of release 1.1)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - power at TT, 0.7 V, slices included
-     - 234.4 mW (an estimate, see Estimates)
+     - 245.0 mW (an estimate, see Estimates)
    * - static drop on ``VDD``
-     - 9.34 mV, 1.33% (limit 1.8%)
+     - 9.24 mV, 1.32% (limit 1.8%)
    * - static drop on ``VSS``
-     - 11.09 mV, 1.58% (limit 1.8%)
+     - 10.12 mV, 1.45% (limit 1.8%)
 
 Sign-off feeds each net at fixed points on the M9 straps under its bump
 landings. These drops therefore leave out everything above the landing, such
-as the bumps and the package. The limit is the share of the top in the 3% that
-the specification allows at 1.25 times the peak workload (*Jongsong-QPS power
+as the bumps and the package. The limit is the share of the top in the 3% that the
+specification allows at 1.25 times the peak workload (*Jongsong-QPS power
 grid*, section IR-drop budget).
 
 
@@ -184,11 +183,11 @@ Clock
 ``clk`` is the only clock pin. In functional mode it carries the 1.0 GHz core
 clock, and in shift mode the tester's shift clock, which the clock controller
 of the chip selects ahead of the pin. The clock tree of the block reaches
-1,664 top flip-flops, the five queue register files and the four slices. It
+1,632 top flip-flops, the five queue register files and the four slices. It
 clocks each slice pin ahead of the top flip-flops by the insertion delay of
 the slice.
 
-.. list-table:: Clock insertion and spread (clean build)
+.. list-table:: Clock insertion and spread (development build of release 1.1)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -197,28 +196,28 @@ the slice.
      - TT
      - FF
    * - mean arrival at the top flip-flops
-     - 460.9 ps
-     - 347.0 ps
-     - 282.3 ps
+     - 467.0 ps
+     - 352.2 ps
+     - 287.1 ps
    * - top port registers about that mean
-     - -24.5 to +22.9 ps
-     - -18.3 to +25.5 ps
-     - -17.4 to +26.8 ps
+     - -32.9 to +36.1 ps
+     - -24.0 to +35.4 ps
+     - -19.0 to +35.1 ps
    * - slices' flip-flops about that mean
-     - -21.5 to -10.9 ps
-     - -14.8 to -9.6 ps
-     - -11.6 to -8.9 ps
+     - -15.9 to +13.4 ps
+     - -11.0 to +12.6 ps
+     - -10.2 to +10.9 ps
    * - slice insertion, ``clk`` pin to flip-flops
-     - 230.2 ps
-     - 173.6 ps
-     - 141.7 ps
+     - 235.1 ps
+     - 177.8 ps
+     - 145.6 ps
 
 The mean arrivals are the figures of sign-off, and the spreads come from the
 report of the flow on the routed top (``build/qps_top/6_final.rpt``). Taken
 over the port registers of both levels, which includes the ``dn_stall``
-register of slice 3 that ``wr_stall`` enters, the arrivals span 436.4 to 493.2
-ps at SS and 264.9 to 309.2 ps at FF (``scripts/targets.tcl``). The clock pin
-slew is 19.0 ps at TT.
+register of slice 3 that ``wr_stall`` enters, the arrivals span 447.1 to 521.7
+ps at SS and 271.7 to 322.2 ps at FF (``scripts/targets.tcl``). The clock pin
+slew is 21.7 ps at TT.
 
 The Liberty views of the top give ``clk`` a min_clock_tree_path and a
 max_clock_tree_path at each corner, for the rising and the falling edge. The
@@ -229,14 +228,14 @@ clock tree paths of the slice view. Both count from the ``clk`` pin with no
 driver and no slew, without on-chip variation, as every arc of the view does.
 ``make model-check`` compares them with the latencies of the flat timing run
 at SS and FF, which times the flip-flops of the slices in place, and fails on
-a difference of more than 10 ps. That tolerance is a third of the 30 ps that
+a difference of more than 10 ps. That tolerance is a fifth of the 50 ps that
 sign-off allows between a port register and the mean, and it covers the
 insertion of the slice view, which is measured with an ideal edge at the
 slice pin. The views of release 1.0 gave only the part
 of the latency up to a slice pin (175.4 and 189.9 ps at SS, rising), which
-``runs/top_13_clock_latency.rst`` explains. On the routed top the rising
-paths are 366.9 and 458.9 ps at SS and 232.9 and 301.4 ps at FF, from the
-flow's extraction.
+``runs/top_13_clock_latency.rst`` explains. In the views of this build the
+rising paths are 380.7 and 487.4 ps at SS and 240.5 and 314.3 ps at FF, at
+most 7.8 ps short of the flat run.
 
 The port budgets below count from the mean arrival at the registers of the
 block. The clock tree of the chip must therefore balance ``clk`` as a sink
@@ -328,14 +327,82 @@ interface*, section Flow control.
 Scan
 ----
 
-The 16 chains run from ``scan_in[j]`` to ``scan_out[j]`` and hold 2,364 to
-2,494 flip-flops each. ``scan_in`` enters on the ingress edge beside ``clk``.
+The 16 chains run from ``scan_in[j]`` to ``scan_out[j]`` and hold 2,366 to
+2,492 flip-flops each. ``scan_in`` enters on the ingress edge beside ``clk``.
 ``scan_out[0]`` to ``[7]`` leave at the inside corner of the egress edge, and
 ``scan_out[8]`` to ``[15]`` at its far end. With ``scan_en`` high the chains
-shift on ``clk`` at up to 100 MHz. ``scan_en`` is constant in each timing
-mode, and its delay is not timed. The chip must let it settle before the next
-edge of ``clk``. *Jongsong-QPS test* gives the chains, their segments and
-their results.
+shift on ``clk`` at up to 100 MHz. *Jongsong-QPS test* gives the chains,
+their segments and their results.
+
+``scan_en`` is held constant in each timing mode, so the constraints do not
+time it. It reaches the SE pins of the scan flip-flops and the clock gates
+through a tree of 695 buffers and inverters in the block and its slices.
+``make scan-enable-delay`` measures its arrivals on the sign-off netlists and
+parasitics with the 5% on-chip variation of the functional constraints. They
+count from the input of the ``BUFx4_ASAP7_75t_R`` that drives the port, and
+the spare flip-flops, whose SE is tied low, are left out. The block is timed
+flat with its four slices, and the slice alone is given beside it.
+
+.. list-table:: Arrival of ``scan_en`` at the SE pins (development build of release 1.1)
+   :header-rows: 1
+   :widths: 12 10 24 27 27
+
+   * - Level
+     - Corner
+     - SE pins
+     - Rise, earliest to latest
+     - Fall, earliest to latest
+   * - qps_top
+     - SS
+     - 38,860 flip-flops
+     - 104.8 to 2,729.6 ps
+     - 110.6 to 2,786.9 ps
+   * - qps_top
+     - SS
+     - 704 clock gates
+     - 291.6 to 2,348.5 ps
+     - 305.2 to 2,392.6 ps
+   * - qps_top
+     - FF
+     - 38,860 flip-flops
+     - 68.4 to 1,836.5 ps
+     - 69.2 to 1,961.1 ps
+   * - qps_top
+     - FF
+     - 704 clock gates
+     - 183.7 to 1,592.2 ps
+     - 188.9 to 1,701.3 ps
+   * - qps_slice
+     - SS
+     - 9,307 flip-flops
+     - 47.3 to 1,604.9 ps
+     - 51.2 to 1,641.5 ps
+   * - qps_slice
+     - SS
+     - 176 clock gates
+     - 202.1 to 1,223.9 ps
+     - 209.0 to 1,247.2 ps
+   * - qps_slice
+     - FF
+     - 9,307 flip-flops
+     - 24.4 to 1,065.4 ps
+     - 24.6 to 1,133.5 ps
+   * - qps_slice
+     - FF
+     - 176 clock gates
+     - 131.0 to 821.1 ps
+     - 133.9 to 873.7 ps
+
+The tester or the test controller of the chip must leave at least 2,786.9 ps,
+the latest arrival at SS, between an edge of ``scan_en`` and the next shift
+or capture edge of ``clk``. This includes the fall of ``scan_en`` ahead of
+each capture edge (*Jongsong-QPS test*, section Protocol). On the other side,
+the rising edge of ``clk`` reaches the registers 241.0 to 314.3 ps after the
+pin at FF (flat timing), and ``scan_en`` reaches the first SE pin 68.4 ps
+after its own pin. A change of ``scan_en`` must therefore come at least
+245.9 ps after the edge of ``clk`` at the pin, plus the hold time of the
+flip-flop, so that no register sees it before that edge. The chip's wiring
+up to the ``scan_en`` pin adds to both figures.
 
 
 Hand-off views
@@ -389,10 +456,10 @@ estimate.
 
 Its power is counted at its Liberty figure of 5.5 mW for each macro on the
 peak workload, against the 3 mW that the specification takes. The 25 register
-files account for about 138 mW of the 234.4 mW of the block, and the power and
+files account for about 138 mW of the 245.0 mW of the block, and the power and
 both static drops are estimates.
 
 Sign-off of the top times the slices by their Liberty views. Flat timing of
 both levels together, from their netlists and parasitics, meets every check
-in both modes at SS and FF. Its least margin is +5.6 ps of hold at FF
+in both modes at SS and FF. Its least margin is +5.5 ps of hold at FF
 (*Jongsong-QPS test*, section Shift-mode timing).

@@ -1,4 +1,4 @@
-.. written by scripts/peak_report.py from the sign-off reports of commit 381dba5
+.. written by scripts/peak_report.py from the sign-off reports of commit 0086752
 
 .. list-table::
    :header-rows: 1
@@ -11,9 +11,9 @@
    * - throughput in the steady window before it
      - 1000 chunks per 1,000 cycles
    * - activity annotated, top
-     - 100 % (at least 95), of 35956 pins
+     - 100 % (at least 95), of 35720 pins
    * - activity annotated, slice
-     - 100 % (at least 95), of 131396 pins
+     - 100 % (at least 95), of 132836 pins
 
 .. list-table::
    :header-rows: 1
@@ -24,25 +24,25 @@
      - top level's own
      - qps_top with four slices
    * - register files
-     - 27.59
+     - 27.67
      - 27.69
-     - 138.05
+     - 138.38
    * - clock network
-     - 5.05
-     - 2.95
-     - 23.17
+     - 5.12
+     - 2.84
+     - 23.32
    * - registers
-     - 8.13
-     - 3.02
-     - 35.56
+     - 8.95
+     - 3.07
+     - 38.85
    * - logic
-     - 8.30
-     - 4.97
-     - 38.16
+     - 9.78
+     - 5.30
+     - 44.44
    * - total
-     - 49.07
-     - 38.64
-     - 234.93
+     - 51.52
+     - 38.90
+     - 244.99
 
 .. list-table::
    :header-rows: 1
@@ -51,12 +51,12 @@
    * - Register files counted at
      - one slice
      - qps_top with four slices
-   * - their Liberty view (5.52 mW each)
-     - 49.07 mW
-     - 234.93 mW
+   * - their Liberty view (5.53 mW each)
+     - 51.52 mW
+     - 244.99 mW
    * - the specification's 3 mW each
-     - 36.49 mW
-     - 171.89 mW
+     - 38.85 mW
+     - 181.61 mW
 
 .. list-table::
    :header-rows: 1
@@ -69,14 +69,14 @@
      - sum at 1.25 x peak
      - limit 3%
    * - ``VDD``
-     - 0.41% (2.84 mV)
-     - 1.34% (9.36 mV)
-     - 1.74%
-     - 2.18%
+     - 0.40% (2.80 mV)
+     - 1.32% (9.24 mV)
+     - 1.72%
+     - 2.15%
      - met
    * - ``VSS``
-     - 0.38% (2.69 mV)
-     - 1.59% (11.20 mV)
-     - 1.98%
-     - 2.47%
+     - 0.38% (2.63 mV)
+     - 1.45% (10.10 mV)
+     - 1.82%
+     - 2.28%
      - met

@@ -5,9 +5,10 @@ Jongsong-QPS is built for full scan. Every flip-flop of both levels is a mux-D
 scan flip-flop, and the flow stitches them into 8 chains in each ``qps_slice``
 and 16 chains in ``qps_top``, where each chain runs through two slices and
 ends in a segment of top flip-flops. The chains shift on ``clk`` while
-``scan_en`` is high. The figures below come from the clean build (commit
-e3fafcd), in which ``make signoff`` built both levels from a fresh checkout,
-and from the checks that ran on its final databases.
+``scan_en`` is high. The figures below come from the development build of
+release 1.1 (``runs/signoff_06_development.rst``), in which ``make
+signoff-record`` built both levels and ran the checks on their final
+databases.
 
 
 Scan architecture
@@ -38,7 +39,7 @@ clock gates.
 in each timing mode (case analysis 0 in the functional mode and 1 in shift
 mode), and its delay is therefore timed in neither.
 
-.. list-table:: Scan cells in the final databases of the clean build
+.. list-table:: Scan cells in the final databases (development build)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -46,18 +47,18 @@ mode), and its delay is therefore timed in neither.
      - ``qps_slice``
      - ``qps_top``
      - Block
-   * - ``SDFH`` flip-flops
-     - 9,299
-     - 1,664
+   * - ``SDFH`` flip-flops on chains
+     - 9,307
+     - 1,632
      - 38,860
    * - chains
      - 8
      - 16
      - 16
    * - ``scan_en`` buffers
-     - 167
-     - 41
-     - 709
+     - 164
+     - 39
+     - 695
    * - clock gates (``SE`` on ``scan_en``)
      - 176
      - 0
@@ -85,7 +86,7 @@ um wide, up one column and down the next, from ``scan_in[k]`` on the left (up)
 edge to ``scan_out[k]`` on the right (down) edge. Both pins are on M4 at the
 same height, among the stream pins.
 
-.. list-table:: Slice chains (clean build)
+.. list-table:: Slice chains (development build)
    :header-rows: 1
    :widths: 10 16 30 16 14 14
 
@@ -97,51 +98,51 @@ same height, among the stream pins.
      - Shift
    * - 0
      - ``scan_in[0]``
-     - 2.4 to 33.2
+     - 2.4 to 31.6
      - ``scan_out[0]``
-     - 1,162
+     - 1,163
      - pass
    * - 1
      - ``scan_in[1]``
-     - 32.7 to 47.8
+     - 30.8 to 47.3
      - ``scan_out[1]``
-     - 1,162
+     - 1,163
      - pass
    * - 2
      - ``scan_in[2]``
-     - 47.2 to 61.0
+     - 46.4 to 61.6
      - ``scan_out[2]``
-     - 1,163
+     - 1,164
      - pass
    * - 3
      - ``scan_in[3]``
-     - 60.5 to 72.4
+     - 61.3 to 73.4
      - ``scan_out[3]``
-     - 1,162
+     - 1,163
      - pass
    * - 4
      - ``scan_in[4]``
-     - 71.8 to 85.0
+     - 72.9 to 85.3
      - ``scan_out[4]``
-     - 1,162
+     - 1,163
      - pass
    * - 5
      - ``scan_in[5]``
      - 84.5 to 95.0
      - ``scan_out[5]``
-     - 1,163
+     - 1,164
      - pass
    * - 6
      - ``scan_in[6]``
      - 94.5 to 105.3
      - ``scan_out[6]``
-     - 1,162
+     - 1,163
      - pass
    * - 7
      - ``scan_in[7]``
-     - 104.5 to 118.3
+     - 104.8 to 118.3
      - ``scan_out[7]``
-     - 1,163
+     - 1,164
      - pass
 
 Top
@@ -161,11 +162,11 @@ that a hop between leaves goes to an earlier clock (``flow/top/cts.tcl``).
 The flip-flops of one leaf keep their order from the strips.
 
 Both stages of the reset synchronizer are on the top segment of chain 0, and
-the second stage follows the first directly (the 10th and 11th of its 168
+the second stage follows the first directly (the 113th and 114th of its 164
 flip-flops). No chain therefore ends on the first stage, and the first stage
 feeds no other flip-flop.
 
-.. list-table:: Top chains (clean build)
+.. list-table:: Top chains (development build)
    :header-rows: 1
    :widths: 7 11 22 30 11 11 8
 
@@ -179,118 +180,118 @@ feeds no other flip-flop.
    * - 0
      - ``scan_in[0]``
      - slice 0 chain 0, slice 1 chain 0
-     - 168: reset synchronizer (2), dispatcher
-     - 2,492
+     - 164: reset synchronizer (2), dispatcher
+     - 2,490
      - ``scan_out[0]``
      - pass
    * - 1
      - ``scan_in[1]``
      - slice 0 chain 1, slice 1 chain 1
-     - 168: dispatcher, ingress
-     - 2,492
+     - 164: dispatcher, ingress
+     - 2,490
      - ``scan_out[1]``
      - pass
    * - 2
      - ``scan_in[2]``
      - slice 0 chain 2, slice 1 chain 2
-     - 167: dispatcher, ingress
-     - 2,493
+     - 163: dispatcher, ingress
+     - 2,491
      - ``scan_out[2]``
      - pass
    * - 3
      - ``scan_in[3]``
      - slice 0 chain 3, slice 1 chain 3
-     - 168: dispatcher, ingress, ingress queue
-     - 2,492
+     - 164: dispatcher, ingress
+     - 2,490
      - ``scan_out[3]``
      - pass
    * - 4
      - ``scan_in[4]``
      - slice 0 chain 4, slice 1 chain 4
-     - 167: dispatcher, ingress, ingress queue
-     - 2,491
+     - 163: dispatcher, ingress
+     - 2,489
      - ``scan_out[4]``
      - pass
    * - 5
      - ``scan_in[5]``
      - slice 0 chain 5, slice 1 chain 5
-     - 168: dispatcher, ingress, ingress queue
-     - 2,494
+     - 164: dispatcher, ingress
+     - 2,492
      - ``scan_out[5]``
      - pass
    * - 6
      - ``scan_in[6]``
      - slice 0 chain 6, slice 1 chain 6
-     - 167: dispatcher, ingress, ingress queue
-     - 2,491
+     - 163: dispatcher, ingress, ingress queue
+     - 2,489
      - ``scan_out[6]``
      - pass
    * - 7
      - ``scan_in[7]``
      - slice 0 chain 7, slice 1 chain 7
-     - 168: dispatcher, ingress
-     - 2,494
+     - 164: dispatcher, ingress, ingress queue
+     - 2,492
      - ``scan_out[7]``
      - pass
    * - 8
      - ``scan_in[8]``
      - slice 2 chain 0, slice 3 chain 0
      - 40: egress
-     - 2,364
+     - 2,366
      - ``scan_out[8]``
      - pass
    * - 9
      - ``scan_in[9]``
      - slice 2 chain 1, slice 3 chain 1
      - 40: egress
-     - 2,364
+     - 2,366
      - ``scan_out[9]``
      - pass
    * - 10
      - ``scan_in[10]``
      - slice 2 chain 2, slice 3 chain 2
      - 41: egress
-     - 2,367
+     - 2,369
      - ``scan_out[10]``
      - pass
    * - 11
      - ``scan_in[11]``
      - slice 2 chain 3, slice 3 chain 3
      - 40: egress
-     - 2,364
+     - 2,366
      - ``scan_out[11]``
      - pass
    * - 12
      - ``scan_in[12]``
      - slice 2 chain 4, slice 3 chain 4
      - 40: egress
-     - 2,364
+     - 2,366
      - ``scan_out[12]``
      - pass
    * - 13
      - ``scan_in[13]``
      - slice 2 chain 5, slice 3 chain 5
      - 41: egress
-     - 2,367
+     - 2,369
      - ``scan_out[13]``
      - pass
    * - 14
      - ``scan_in[14]``
      - slice 2 chain 6, slice 3 chain 6
      - 40: egress
-     - 2,364
+     - 2,366
      - ``scan_out[14]``
      - pass
    * - 15
      - ``scan_in[15]``
      - slice 2 chain 7, slice 3 chain 7
      - 41: egress
-     - 2,367
+     - 2,369
      - ``scan_out[15]``
      - pass
 
-The longest chain holds 2,494 flip-flops, under the limit of 3,000 in the
-plan, and a full load or unload takes 2,494 shift cycles (24.9 us at 100 MHz).
+The longest chain holds 2,492 flip-flops, under the limit of 3,000 in the
+plan, and a full load or unload takes 2,492 shift cycles (24.9 us at 100 MHz).
 
 Storage off the chains
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -340,57 +341,57 @@ netlists and parasitics instead of their Liberty views.
      - Setup to ``scan_out``
      - Hold
      - Hold to ``scan_out``
-   * - slice, clean build
+   * - slice, development build
      - SS
-     - +9.004 ns
-     - +9.146 ns
-     - +16.7 ps
-     - +93.4 ps
-   * - slice, clean build
+     - +9.002 ns
+     - +9.132 ns
+     - +9.8 ps
+     - +90.8 ps
+   * - slice, development build
      - FF
-     - +9.187 ns
-     - +9.253 ns
-     - +1.1 ps
-     - +42.1 ps
-   * - top, clean build
+     - +9.203 ns
+     - +9.243 ns
+     - +1.2 ps
+     - +44.6 ps
+   * - top, development build
      - SS
-     - +0.896 ns
-     - +4.571 ns
-     - +31.6 ps
-     - +114.5 ps
-   * - top, clean build
+     - +0.804 ns
+     - +4.554 ns
+     - +28.4 ps
+     - +119.7 ps
+   * - top, development build
      - FF
-     - +0.941 ns
-     - +4.711 ns
-     - +4.3 ps
-     - +61.4 ps
-   * - flat, clean build
+     - +0.876 ns
+     - +4.717 ns
+     - +19.5 ps
+     - +60.8 ps
+   * - flat, development build
      - SS
-     - +0.896 ns
+     - +0.804 ns
      -
-     - +27.5 ps
+     - +28.2 ps
      -
-   * - flat, clean build
+   * - flat, development build
      - FF
-     - +0.941 ns
+     - +0.876 ns
      -
-     - +5.6 ps
+     - +5.5 ps
      -
 
 The top's worst setup in shift mode lies on the ``rst_n`` input, which the
 constraints bound to 1 ns in both modes. Its worst path on the shift clock
-ends at ``scan_out[1]`` at SS. Hold does not depend on the period, and the
+ends at ``scan_out[0]`` at SS. Hold does not depend on the period, and the
 hold figures of each level are the same as in the functional mode. The worst
 hold paths are the following:
 
-* slice at FF: ``up_data[59]`` into its input register, a functional path;
-* top at FF: from ``dn_data[233]`` of slice 3 into the ``D`` pin of
-  ``u_egress/m_axis_tdata[233]``, a functional path;
-* flat at FF: into ``wdata_in[63]`` of the first stall buffer register file
-  (``stall_buffer/data_store[0].store``) inside a slice.
+* slice at FF: ``up_meta[7]`` into its input register, a functional path;
+* top at FF: from ``u_dispatcher/up_data[195]`` into the ``SI`` pin of
+  ``u_dispatcher/up_data[194]``, a hop of a scan chain;
+* flat at FF: into ``wdata_in[6]`` of the second stall buffer register file
+  (``stall_buffer/data_store[1].store``) inside a slice.
 
 In the functional mode the flat timing meets every check as well, with hold
-at +5.6 ps at FF on the same register file inputs
+at +5.5 ps at FF on the same register file inputs
 (``build/checks/flat_timing/func.log``).
 
 
@@ -413,7 +414,7 @@ a slice's scan output, or reach a scan input or a scan output in the same way.
 The cell models have no delays except 10 ps on flip-flop outputs, and the
 simulation therefore checks connection and order, not timing.
 
-.. list-table:: Shift simulation on the final databases of the clean build
+.. list-table:: Shift simulation on the final databases (development build)
    :header-rows: 1
    :widths: 24 20 28 28
 
@@ -423,7 +424,7 @@ simulation therefore checks connection and order, not timing.
      - Result
    * - slice
      - 8 of 8 pass
-     - 9,299 of 9,299
+     - 9,307 of 9,307
      - 256 of 256 bits right on each chain
    * - top
      - 16 of 16 pass
@@ -431,9 +432,10 @@ simulation therefore checks connection and order, not timing.
      - 256 of 256 bits right on each chain
 
 The logs are ``build/checks/scan_shift/slice.log`` and
-``build/checks/scan_shift/top.log``. With the two count checks, the run gave
-26 of 26 passes. The lengths in the chain tables above are the lengths that
-the simulation measured, and they agree with the databases.
+``build/checks/scan_shift/top.log``. With the two count checks and the four
+checks of the spare flip-flops, the run gave 30 of 30 passes. The lengths in
+the chain tables above are the lengths that the simulation measured, and they
+agree with the databases.
 
 
 Fault coverage
@@ -534,81 +536,62 @@ longest chain plus one capture cycle, at 100 MHz.
 Results
 ~~~~~~~
 
-The slice was run on its final netlist (``6_final.v``) from a fresh build of
-commit ``8283f30``, by ``make -f flow/atpg.mk atpg-slice``. The same scripts
-ran earlier in that build on the netlists of its globally routed database
-(``5_1_grt.odb``) and of its stitched database (``3_2_stitched.odb``). The
-final netlist gives exactly the figures of the globally routed one, since
-the changes after global routing only swap cells for other Vt flavors or
-sizes of the same function, and the engine took 326 s on it. The table gives
-the two earlier runs.
+The slice was run on its final netlist (``6_final.v``) by ``make
+atpg-slice``, and the engine took 205 s at four threads. The netlists of the
+globally routed and stitched databases were not run in this build.
 
 .. list-table:: Stuck-at results, ``qps_slice``
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 60 40
 
    * - Figure
-     - ``5_1_grt`` (make atpg-slice)
-     - ``3_2_stitched``
+     - Final netlist
    * - Faults (cell pins and ports, uncollapsed)
-     - 259,302
-     - 232,932
+     - 265,954
    * - Detected by patterns (DT)
-     - 174,686
-     - 161,763
+     - 175,871
    * - Detected by the chain test (DI)
-     - 77,942
-     - 66,008
+     - 78,408
    * - Unused (UU)
-     - 0
      - 0
    * - Tied (TI)
      - 6
-     - 6
    * - Blocked (BL)
-     - 1,766
-     - 430
+     - 1,720
    * - Redundant (RE)
-     - 1,229
-     - 1,205
+     - 1,220
+   * - Spare (SP)
+     - 3,852
    * - ATPG-untestable (AU)
-     - 3,673
-     - 3,520
+     - 4,877
    * - Undetected (UD)
      - 0
-     - 0
    * - Fault coverage
-     - 97.43 %
-     - 97.78 %
+     - 95.61 %
+   * - Fault coverage without SP
+     - 97.02 %
    * - Test coverage
-     - 98.57 %
-     - 98.48 %
+     - 98.12 %
+   * - Test coverage with SP counted
+     - 96.68 %
    * - Test coverage without DI
-     - 97.94 %
-     - 97.87 %
+     - 97.30 %
    * - Patterns
-     - 6,454
-     - 6,477
-   * - Test time at 100 MHz (1,164 cycles a pattern)
-     - 75.1 ms
-     - 75.4 ms
-   * - Engine run time, 4 threads
-     - 355 s
-     - 381 s
+     - 6,501
+   * - Test time at 100 MHz (1,165 cycles a pattern)
+     - 75.7 ms
 
-The clock tree, the ``scan_en`` buffers and the repair buffers account for
-the larger fault count of the routed netlist. Every fault that the solver
-was given was either detected, proven redundant or found to need a register
-file output, so no fault is left undetected for lack of time. The pattern
-count is high for the design because each deterministic pattern fixes every
-input in the support of its target fault, which leaves little room to merge
-targets into one pattern.
+Every fault that the solver was given was either detected, proven redundant
+or found to need a register file output, so no fault is left undetected for
+lack of time. The pattern count is high for the design because each
+deterministic pattern fixes every input in the support of its target fault,
+which leaves little room to merge targets into one pattern.
 
 Faults not detected in the slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The test coverage is above 95 %. The faults that remain are the following
-(final netlist, the same as the globally routed one).
+The test coverage is above 95 %. The faults that remain in the final netlist
+are the following.
 
 .. list-table::
    :header-rows: 1
@@ -619,21 +602,21 @@ The test coverage is above 95 %. The faults that remain are the following
      - Cause
      - Change that would recover them
    * - AU
-     - 3,673
+     - 4,877
      - Observable only through the read data of the five stall buffer
-       register files, which is unknown in the capture cycle (3,660 in
-       ``stall_buffer``, 13 in repair buffers on those nets)
+       register files, which is unknown in the capture cycle (4,873 in
+       ``stall_buffer``, 4 on a repair buffer on those nets)
      - A test-mode bypass that sends each register file's write data to its
        read data, or a scan register on the read data
    * - BL
-     - 1,766
+     - 1,720
      - Drive only register file inputs: write data, addresses, enables and
        the register files' clock buffers
      - Observation flip-flops on the register file inputs, which the same
        bypass provides
    * - RE
-     - 1,229
-     - Redundant logic, mostly in the sort network (915 in ``sorter``, 129
+     - 1,220
+     - Redundant logic, mostly in the sort network (915 in ``sorter``, 124
        in ``stall_buffer``, 86 in ``filter``, 83 in ``aggregator``)
      - None. No pattern detects them
    * - TI
@@ -641,15 +624,20 @@ The test coverage is above 95 %. The faults that remain are the following
      - Tie cells on register file inputs: the write masks, tied high, and
        unused write data bits of the metadata store, tied low
      - None
+   * - SP
+     - 3,852
+     - Pins of the 624 spare cells (3,840) and of the 3 clock buffers that
+       drive only spare flip-flops (12)
+     - None. A spare cell is modelled as logic once an ECO uses it
 
 Top
 ~~~
 
-The top was run on its final netlist from the same build, with the slices
-and the queue register files as black boxes, by ``scripts/atpg/atpg_level``
-with the slice's traced chains (the commands of ``make atpg-top``). The
-chains traced through the black boxes have the lengths of the chain table,
-2,364 to 2,494.
+The top was run on its final netlist from the same build by ``make
+atpg-top``. The slices and the queue register files are black boxes, and the
+chains through the slices are taken from the slice's own run. The chains
+traced through the black boxes have the lengths of the chain table, 2,366 to
+2,492.
 
 .. list-table:: Stuck-at results, ``qps_top`` without its slices
    :header-rows: 1
@@ -658,33 +646,39 @@ chains traced through the black boxes have the lengths of the chain table,
    * - Figure
      - Final netlist
    * - Faults (cell pins and ports, uncollapsed)
-     - 64,830
+     - 66,138
    * - Detected by patterns (DT)
-     - 34,957
+     - 35,089
    * - Detected by the chain test (DI)
-     - 19,085
+     - 18,893
    * - Unused (UU), tied (TI), blocked (BL), redundant (RE)
-     - 34, 396, 8,088, 33
+     - 34, 396, 7,888, 52
+   * - Spare (SP)
+     - 1,520
    * - ATPG-untestable (AU)
-     - 2,237
+     - 2,266
    * - Undetected (UD)
      - 0
    * - Fault coverage
-     - 83.36 %
+     - 81.62 %
+   * - Fault coverage without SP
+     - 83.54 %
    * - Test coverage
-     - 96.03 %
+     - 95.97 %
+   * - Test coverage with SP counted
+     - 93.45 %
    * - Test coverage without DI
-     - 93.99 %
+     - 93.93 %
    * - Patterns
-     - 547
-   * - Test time at 100 MHz (2,495 cycles a pattern)
-     - 13.6 ms
+     - 555
+   * - Test time at 100 MHz (2,493 cycles a pattern)
+     - 13.8 ms
 
-The fault coverage is low because the slices are black boxes. Of the 8,088
-blocked faults, 5,636 drive only register file inputs (3,740 in the ingress,
-1,872 in the ingress queue) and 2,452 drive only slice inputs. Of the 2,237
-untestable ones, 1,269 need a slice output and 965 a register file output,
-most of them in the dispatcher (1,049) and the egress (872). Run flat, with
+The fault coverage is low because the slices are black boxes. Of the 7,888
+blocked faults, 5,124 drive only register file inputs (3,536 in the ingress,
+1,564 in the ingress queue) and 2,764 drive only slice inputs. Of the 2,266
+untestable ones, 1,218 need a slice output and 1,039 a register file output,
+most of them in the dispatcher (1,097) and the egress (875). Run flat, with
 the slices' own test models in place of the boxes, the faults on slice
 inputs and outputs would be observed and controlled through the slices'
 chains. The register files' shadow needs the bypass that the slice table
@@ -711,47 +705,23 @@ same simulation to fail at exactly that bit.
      - Result
    * - ``6_final``
      - make atpg-slice
-     - 4 patterns: 151,053 scan-out bits and 1,188 output bits as expected
+     - 4 patterns: 151,248 scan-out bits and 1,188 output bits as expected
    * - ``6_final``, one bit inverted
      - make atpg-slice
-     - stops at its first mismatch, at cycle 1,309 on chain 5 (pattern 0,
-       unload cycle 146), which is the inverted bit
-   * - ``5_1_grt``
-     - make atpg-slice
-     - 4 patterns: 151,053 scan-out bits and 1,188 output bits as expected
-   * - ``5_1_grt``, one bit inverted
-     - make atpg-slice
-     - stops at its first mismatch, at cycle 1,309 on chain 5 (pattern 0,
-       unload cycle 146), which is the inverted bit
-   * - ``3_2_stitched``
-     - by hand
-     - 4 patterns: 155,118 scan-out bits and 1,188 output bits as expected
-   * - top ``6_final`` with four slice ``6_final``
-     - make atpg-top-sim ATPG_TOP_PATTERNS=1
-     - 1 pattern: 46,003 scan-out bits and 298 output bits as expected
-       (16 chains of up to 2,494 through the slices, 4,989 cycles, 38
-       minutes)
-   * - the same, one bit inverted
-     - make atpg-top-sim ATPG_TOP_PATTERNS=1
-     - stops at its first mismatch, at cycle 2,645 on chain 6 (pattern 0,
-       unload cycle 151), which is the inverted bit
-   * - top ``6_final`` with four slice ``6_final``
-     - make atpg-top-sim
-     - 3 patterns: 127,969 scan-out bits and 894 output bits as expected
-       (9,979 cycles, 2 hours)
-   * - the same, one bit inverted
-     - make atpg-top-sim
-     - stops at its first mismatch, at cycle 2,645 on chain 6, which is the
-       inverted bit
+     - stops at its first mismatch, at cycle 1,325 on chain 0 (pattern 0,
+       unload cycle 161), which is the inverted bit
+
+``make atpg-top-sim`` was not run in this build, so the top's patterns have
+not been simulated on its final netlist.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
 The figures are for stuck-at faults in one capture cycle. Transition faults
 and the register files' own cells are not tested, and the DI class rests on
-the chain test rather than a simulation of it. Of the top's 547 patterns only
-the first three were simulated, and no run has joined the top's and the slices'
-results into one coverage of the whole block.
+the chain test rather than a simulation of it. None of the top's 555 patterns
+was simulated, and no run has joined the top's and the slices' results into
+one coverage of the whole block.
 
 
 Mutation check

@@ -331,6 +331,22 @@ diagnosis and the fix of each run.
      - not run
      - not run
      - the same queue read path, proved equal to the first form
+   * - ``signoff_06_development``, slice
+     - final, ECO, ``signoff run --record``
+     - +1.6 ps
+     - 0
+     - +1.2 ps
+     - 0
+     - 0
+     - cells 6,400.2 um2, 56.7% (sign-off figure), flow-control RTL
+   * - ``signoff_06_development``, top
+     - final, ECO, ``signoff run --record``
+     - +29.4 ps
+     - 0
+     - +19.5 ps
+     - 0
+     - 0
+     - cells 1,539.9 um2; the first ECO stage stopped on DRT-1231
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock
