@@ -50,7 +50,7 @@
       "+test=length_errors",
       "+test=flush_held",
       "+test=reset_midtraffic",
-      "+test=stall_fairness+fair_writer",
+      "+test=stall_fairness+fair_writer+released_streams",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

@@ -1633,6 +1633,138 @@ module qps_tb;
       end
     endtask
 
+    // writer pattern: a period and phase for each periodically stalled stream, 0 for the others
+    int pattern_period [STREAMS];
+    int pattern_phase [STREAMS];
+
+    // stall bits of cycle c, with the other streams high while they are held
+    function logic [7:0] pattern_stall(longint c, bit hold);
+      for (int s = 0; s < STREAMS; s++) begin
+        if (pattern_period[s] > 0) pattern_stall[s] = (c + pattern_phase[s]) % pattern_period[s] == 0;
+        else pattern_stall[s] = hold;
+      end
+    endfunction
+
+    function void fixed_pattern();
+      for (int s = 0; s < STREAMS; s++) begin
+        pattern_period[s] = s >= 2 && s <= 5 ? 4 : 0;
+        pattern_phase[s] = s - 2;
+      end
+    endfunction
+
+    // four streams stalled one cycle in four, one in each phase
+    function void random_pattern();
+      int streams [STREAMS] = '{0, 1, 2, 3, 4, 5, 6, 7};
+      int phases [4] = '{0, 1, 2, 3};
+      streams.shuffle();
+      phases.shuffle();
+      for (int s = 0; s < STREAMS; s++) pattern_period[s] = 0;
+      for (int i = 0; i < 4; i++) begin
+        pattern_period[streams[i]] = 4;
+        pattern_phase[streams[i]] = phases[i];
+      end
+    endfunction
+
+    // four to seven streams, each with a phase of its own, so phases can coincide
+    function void moving_pattern();
+      int streams [STREAMS] = '{0, 1, 2, 3, 4, 5, 6, 7};
+      int periods [4] = '{4, 5, 7, 4};
+      int count;
+      streams.shuffle();
+      count = $urandom_range(4, 7);
+      for (int s = 0; s < STREAMS; s++) pattern_period[s] = 0;
+      for (int i = 0; i < count; i++) begin
+        pattern_period[streams[i]] = periods[i % 4];
+        pattern_phase[streams[i]] = $urandom_range(periods[i % 4] - 1);
+      end
+    endfunction
+
+    // The hold and the window each run in this task. With both loops in one task, Verilator 5.046
+    // lost the write of watch_waits between them and no wait was counted.
+    task pattern_steps(int cycles, bit hold);
+      repeat (cycles) begin
+        keep_busy(8'hFF);
+        wr_stall = pattern_stall(cycle + 1, hold);
+        step();
+      end
+    endtask
+
+    // A fair share is an eighth of the window (750 chunks in 6,000 cycles). Over seeds 1 to 40 every
+    // stream sent at least 85% of that in the fixed and random patterns, and the longest wait was 64
+    // cycles, by a stream just after its release. A round robin that lets the stalled streams claim
+    // every slot leaves three released streams with 0 to 8 chunks. The minimum is half a share and
+    // the wait bound twice the longest seen.
+    //
+    // Phases coincide in the moving patterns, and a stream stalled one cycle in four then shares its
+    // one free cycle in four with the others stalled in that phase. Over 13 seeds such a stream sent
+    // 107 chunks in 3,000 cycles and waited 107 cycles at worst. A stalled stream there must get an
+    // eighth of a quarter of the window and wait at most 192 cycles. A free stream is held to the
+    // first rule.
+    localparam int RELEASED_WAIT_BOUND = 128;
+    localparam int CROWDED_WAIT_BOUND = 192;
+
+    // Every stream is kept busy and the DMA engine sends in every cycle. The streams outside the
+    // pattern are held for the first hold cycles and then released for the window.
+    task released_window(string label, int hold, int window, bit crowded = 0);
+      longint out_before [STREAMS];
+      string role;
+      longint count;
+      int minimum;
+      int bound;
+
+      pattern_steps(hold, 1);
+      for (int s = 0; s < STREAMS; s++) begin
+        wait_run[s] = 0;
+        wait_longest[s] = 0;
+        out_before[s] = stream_out[s];
+      end
+      watch_waits = 1;
+      pattern_steps(window, 0);
+      watch_waits = 0;
+
+      for (int s = 0; s < STREAMS; s++) begin
+        count = stream_out[s] - out_before[s];
+        if (pattern_period[s] > 0) role = $sformatf("stalled 1 in %0d, phase %0d", pattern_period[s], pattern_phase[s]);
+        else role = hold > 0 ? "released" : "free";
+        $display("released_streams %s: stream %0d %s, %0d chunks, longest wait %0d cycles", label, s, role, count,
+                 wait_longest[s]);
+        minimum = crowded && pattern_period[s] > 0 ? window / 32 : window / 16;
+        bound = crowded && pattern_period[s] > 0 ? CROWDED_WAIT_BOUND : RELEASED_WAIT_BOUND;
+        if (count < minimum) fail($sformatf("%s: stream %0d sent %0d chunks in %0d cycles, under %0d", label, s, count,
+                                            window, minimum));
+        if (wait_longest[s] > bound) fail($sformatf("%s: stream %0d waited %0d cycles, over %0d", label, s,
+                                                    wait_longest[s], bound));
+      end
+    endtask
+
+    task test_released_streams();
+      cycle_limit = cycle + 40000;
+      fixed_pattern();
+      released_window("fixed", 1000, 6000);
+      for (int i = 0; i < 3; i++) begin
+        random_pattern();
+        released_window($sformatf("pattern %0d", i), 500, 2500);
+      end
+      wr_stall = '0;
+      settle();
+    endtask
+
+    task test_released_streams_long();
+      cycle_limit = cycle + 120000;
+      fixed_pattern();
+      released_window("fixed", 1000, 6000);
+      for (int i = 0; i < 16; i++) begin
+        random_pattern();
+        released_window($sformatf("pattern %0d", i), 500, 2500);
+      end
+      for (int i = 0; i < 16; i++) begin
+        moving_pattern();
+        released_window($sformatf("moving %0d", i), 0, 3000, 1);
+      end
+      wr_stall = '0;
+      settle();
+    endtask
+
     function int seed_of(string name);
       case (name)
         "basic": return 11;
@@ -1651,6 +1783,8 @@ module qps_tb;
         "stall_release": return 24;
         "store_bound": return 25;
         "fair_writer": return 26;
+        "released_streams": return 27;
+        "released_streams_long": return 28;
         default: return 0;
       endcase
     endfunction
@@ -1673,6 +1807,8 @@ module qps_tb;
         "stall_release": test_stall_release();
         "store_bound": test_store_bound();
         "fair_writer": test_fair_writer();
+        "released_streams": test_released_streams();
+        "released_streams_long": test_released_streams_long();
         default: ;
       endcase
     endtask
