@@ -40,7 +40,7 @@ ci:
 ci-function:
 	signoff run signoff/qps_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_qps_top -j 8
 	signoff run signoff/qps_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_qps_slice -j 8
-	$(MAKE) lead-cycle-bench stall-periodic-bench lead-cycle-case
+	$(MAKE) lead-cycle-bench stall-periodic-bench released-streams-bench lead-cycle-case
 
 ci-flow: slice-place slice-check slice-check-cases
 	SPARES_OUT=$(BUILD)/checks/spares_placed SPARES_LEVELS=qps_slice SPARES_ODB_qps_slice=$(BUILD)/qps_slice/3_3_place.odb \

@@ -155,8 +155,11 @@ fixed in the plan, and no requirement was eased. Bench runs are plusargs of
      - The dispatcher sends no free slot for a held stream. Its stored
        chunks leave the slices in the slots of other streams, whose arriving
        chunks are stored in their place (*Jongsong-QPS interface*, Stall
-       store).
-     - ``+test=stall_fairness``, ``+test=wr_stall_periodic``
+       store). A held stream that the pointer passes claims a later slot, and
+       a claimed slot leaves the pointer, so the streams that can run keep
+       their turns (*Jongsong-QPS interface*, Dispatcher).
+     - ``+test=stall_fairness``, ``+test=wr_stall_periodic``,
+       ``+test=released_streams``
    * - S3
      - After a length error the ingress had no rule to find the next header.
      - high

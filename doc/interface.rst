@@ -706,9 +706,14 @@ it is not blocked. In every cycle the output stage acts as follows.
 #. If no stream is ready, an arriving chunk whose stream is held is captured
    and the slot leaves free. Any other chunk passes.
 
-The ready stream is chosen round-robin. A stream that has been blocked with
-chunks in the store since its last chunk left is urgent, and urgent streams
-are chosen ahead of the others. No chunk of a blocked stream leaves the store.
+The ready stream is chosen round-robin with claims. With a pointer *p* over
+the streams, the first ready stream *s* in the order *p*, *p* + 1, ..., *p* + 7
+(modulo 8) sends, and the pointer then becomes *s* + 1. A stream that lies
+between *p* and *s* in that order and is blocked with chunks in the store has
+been passed over, and it keeps a claim until it next sends. In a cycle in which
+any ready stream has a claim, the first of those in the same order sends
+instead, and the pointer stays. After reset the pointer is 0 and no stream has
+a claim. No chunk of a blocked stream leaves the store.
 
 A chunk is therefore also captured when its own stream is neither held nor
 stalled but another stream is ready. It then waits in the store like a held
@@ -723,14 +728,15 @@ rule, the chunks of *s* that can still arrive after ``up_stall[s]`` is loaded
 high fit in the store, as derived in the plan. An RTL assertion fails if a
 store holds more than 16 chunks of one stream.
 
-A ready stream that is not urgent sends its oldest stored chunk within eight
-cycles in a row in which it is ready and no ready stream is urgent. An urgent
-stream sends in the first cycle in which it is ready, unless another urgent
-stream is chosen in that cycle. In slice 3, ``dn_stall_r`` is ``wr_stall`` one
-cycle late, so only streams that the writer stalls can be blocked there. If the
-writer stalls one stream, its oldest chunk in the store of slice 3 leaves in
-the first cycle after each stall in which the stream is ready. That is the
-cycle after the third cycle in a row with its ``wr_stall`` bit low.
+A ready stream sends its oldest stored chunk within 15 cycles in a row in
+which it is ready, whatever the stall patterns of the other streams. Until it
+sends, the pointer takes or passes each other stream at most once, and a slot
+taken by a claim does not move it, so each other stream sends at most twice
+ahead of it, once on a claim held before and once on its turn or on the claim
+that its turn left. A stream that is blocked in a fixed phase of the rotation
+still sends once for each turn that it misses. In slice 3, ``dn_stall_r`` is
+``wr_stall`` one cycle late, so only streams that the writer stalls can be
+blocked there.
 
 Dispatcher
 ~~~~~~~~~~
@@ -747,14 +753,18 @@ With a pointer *p* over the streams, the first eligible stream *s* in the order
 *p*, *p* + 1, ..., *p* + 7 (modulo 8) takes the slot and sends its oldest
 chunk, and the pointer then becomes *s* + 1. A held stream that lies between
 *p* and *s* in that order has been passed over, and it keeps a claim until it
-next takes a slot. Eligible streams with a claim are chosen ahead of the
-others, in the same order. With no eligible stream the slot is free and the
-pointer stays. After reset the pointer is 0 and no stream has a claim.
+next takes a slot. In a cycle in which any eligible stream has a claim, the
+first of those in the same order takes the slot instead, and the pointer
+stays. With no eligible stream the slot is free and the pointer stays. After
+reset the pointer is 0 and no stream has a claim.
 
 A stream that the writer is stalling thus takes no slots from the streams that
 can run. The chunks that it left in the slices leave through the stores, as
 above, with no free slot sent for them. A stream that slice 0 holds in a fixed
-phase of the rotation still gets a slot for each turn that it misses.
+phase of the rotation still gets a slot for each turn that it misses. An
+eligible stream takes a slot within 15 cycles in a row in which it is
+eligible, whatever the stall patterns of the other streams, by the same count
+as in the store.
 
 Egress
 ~~~~~~
@@ -831,8 +841,8 @@ The order across streams is free, and a testbench must not check it.
        written at the same edge or the edge before is served from the capture
        registers. The chunk leaves once and in order.
    * - Several ready streams in a slice
-     - Urgent streams first, then round-robin, as under Stall store. The
-       order across streams is free.
+     - Claims first, then round-robin, as under Stall store. The order across
+       streams is free.
    * - Several streams eligible at the dispatcher
      - The pointer order above. The order across streams is free.
    * - Queue write and dispatcher read of one entry

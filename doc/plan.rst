@@ -213,8 +213,11 @@ parasitics, is reported by ``make lead-cycle-slack`` and must not be negative.
 
 The same checker holds the stall store's round robin to its bound
 (*Jongsong-QPS interface*, Stall store) with ``lead_store_wait``: a ready
-stream that is not urgent must leave within eight cycles in a row with no
-urgent stream ready. Its bad case inverts one bit of the round-robin mask.
+stream must leave within 15 cycles in a row in which it is ready. A second
+checker, bound to the dispatcher, holds an eligible stream to the same bound
+with ``lead_dispatch_wait``. The bad cases keep the pointer of the store or of
+the dispatcher on the stream that it has just chosen, and run
+``+test=stall_fairness``.
 
 
 Stall budget
@@ -251,6 +254,21 @@ that slot is stored in its place. A stream that may leave a slice for only a
 few cycles at a time, such as one whose writer stalls it one cycle in every
 four, leaves in those cycles whatever the other streams send, and the
 dispatcher sends no free slot for it.
+
+The dispatcher and every store share one choice rule, so that a stream
+stalled in some cycles keeps its share and no other stream loses its own. A
+pointer turns over the streams, and a stream that the pointer passes while it
+is held (at the dispatcher) or blocked with chunks stored (in a store) claims
+the next slot in which it may move. A slot taken by a claim leaves the pointer
+where it was. A stream regains a claim only when the pointer passes it again,
+so a stream stalled one cycle in every few takes one slot for each turn and no
+more, however many streams are stalled in turn. From the first of a run of
+cycles in which a stream may move, the pointer takes or passes each of the
+other seven at most once before it reaches that stream, and each of them takes
+at most two slots, one on a claim held before and one on its turn or on the
+claim that its turn left. An eligible stream at the dispatcher takes a slot,
+and a ready stream in a store sends, within 15 cycles in a row in which it may
+move. With every stream busy, each takes about an eighth of the slots.
 
 The ingress queue holds 16 chunks per stream. The count is updated from the
 registered metadata, and ``dma_stall`` is loaded from the next value of the

@@ -11,7 +11,7 @@ nondeterministic choice at each edge.
 
 ``make model`` runs ``model/murphi/run.sh``, which generates C with ``rumur``,
 compiles it with ``-O2 -mcx16`` and runs each verifier on ``MODEL_THREADS``
-threads (two by default) with a limit of 300 s. The script fails on any error,
+threads (two by default) with a limit of 600 s. The script fails on any error,
 on a verifier that runs past its limit, and when ``rumur`` is not on the path.
 A ``cover`` statement that is never reached counts as an error.
 
@@ -21,7 +21,7 @@ Chain model
 The dispatcher sends to slice 0, slice 0 to slice 1, and slice 1 to the egress.
 Every slice has the output stage and its ``dn`` register, a store per stream,
 the ``dn_stall`` register with its two earlier samples, ``up_stall``, the
-urgent bits and a round-robin pointer. The output stage follows the two rules
+claim bits and a round-robin pointer. The output stage follows the two rules
 of *Jongsong-QPS interface*, Stall store, and ``up_stall[s]`` is loaded with
 ``dn_stall_r[s]`` or a backlog of two or more. The dispatcher takes two samples
 of ``up_stall`` of slice 0, chooses among the eligible streams with the pointer
@@ -144,8 +144,8 @@ exchange (a chunk captured while the other stream's stored chunk leaves in its
 slot), the exchange with a bypassed chunk, with the next head from the capture
 registers and with the next head from a metadata read, a swap with the next
 head from the arrival and from the capture registers, a forwarded metadata
-read, a chunk captured whose stream is neither blocked nor storing, an urgent
-stream chosen ahead of the round-robin order, and a full store.
+read, a chunk captured whose stream is neither blocked nor storing, a stream
+with a claim chosen, and a full store.
 
 Sizes and results
 -----------------
@@ -209,26 +209,23 @@ registers.
      - Run time
      - Result
    * - chain.m
-     - 4,230,227 (1,214,142 with the fair writer)
-     - 147 s
+     - 11,400,270
+     - 257 s
      - no error
    * - output_stage.m
-     - 1,008,000
-     - 36 s
+     - 1,913,800
+     - 47 s
      - no error, every cover reached
 
-With the fair writer the longest wait of the oldest stored chunk is 34 edges.
-``WAIT_LIMIT`` = 33 fails and 34 passes. The wait is set by slice 0: its
+With the fair writer the longest wait of the oldest stored chunk is 38 edges.
+``WAIT_LIMIT`` = 37 fails and 38 passes. The wait is set by slice 0: its
 ``dn_stall`` is ``up_stall`` of slice 1, which stays high while slice 1 stores
 two or more chunks of the stream. In the counterexample the writer stalls both
-streams one cycle in every four in the same phase. Both are then ready in
-slice 1 in the same single cycle and take it in turn, so each drains one chunk
-every eight cycles, and slice 0 waits for slice 1 to drain. Slice 1 alone
-waits at most 7 edges (6 fails). That is three blocked cycles after a stall,
-a ready cycle taken by the other urgent stream and three blocked cycles after
-the next stall. The waits of the upper slices at full size grow with the store
-depth and the number of streams that share a ready cycle, and no model checks
-them.
+streams in the same cycle, mostly one cycle in every four. Both are then ready
+in slice 1 in the same single cycle and take it in turn, so each drains about
+one chunk every eight cycles, and slice 0 waits for slice 1 to drain. The
+waits of the upper slices at full size grow with the store depth and the
+number of streams that share a ready cycle, and no model checks them.
 
 A stream that the writer holds high gets no chunk from the dispatcher from the
 fifth cycle of the hold on. With ``HOLD_LIMIT`` = 4 the dispatcher still sends
@@ -253,12 +250,17 @@ comes only from a dispatcher with no eligible stream and from an output stage
 that captures while no stream is ready. Several limits follow from having two
 streams:
 
-- The pointer alone gives a held stream the next slot, so a claim never
-  changes the dispatcher's choice. The model runs the claim logic but cannot
-  show that it is needed, and no check bounds the wait of a chunk in an
-  ingress queue.
-- The model passes with the urgent priority removed, so it does not show that
-  the priority is needed either.
+- After a turn the pointer lies on the other stream, so a claim at the
+  dispatcher or in a store only ever goes to the stream whose turn it is, and
+  it never changes the choice. The models run the claim logic but cannot show
+  that it is needed, and the chain model passes with the claims removed. With two streams a
+  claim cannot starve another stream either, so the models do not reach the
+  case that the claims were reworked for, which needs as many streams stalled
+  in turn as the stall period has cycles, beside the stream that waits. The
+  bound of 15 cycles is held instead by the assertions ``lead_store_wait`` and
+  ``lead_dispatch_wait`` in every RTL bench run, and the wait of a released
+  stream by ``+test=released_streams`` (*Jongsong-QPS plan*, Lead cycle).
+- No check bounds the wait of a chunk in an ingress queue.
 - A swap never happens on a full store. The largest backlog at a swap in the
   output stage model is three, so the case where the capture writes the entry
   that is being read is not reached.
@@ -355,14 +357,14 @@ Every counterexample below is a case for the testbench.
        the store assertion of every slice enabled.
        (``+test=store_bound``)
    * - 5. Wait of a stored chunk under a fair writer
-     - With ``WAIT_LIMIT`` = 33, slice 1 stores up to four chunks of each
-       stream and slice 0 stores three of stream 0. The writer stalls both
-       streams one cycle in every four in the same phase, so slice 1 sends
-       each stream once every eight cycles. Slice 0 is blocked until slice 1
+     - With ``WAIT_LIMIT`` = 37, slice 1 stores chunks of both streams and
+       slice 0 stores chunks of stream 0. The writer stalls both streams in
+       the same cycle, mostly one cycle in every four, so slice 1 sends each
+       stream about once every eight cycles. Slice 0 is blocked until slice 1
        is down to one chunk of stream 0 and three low samples of its
        ``up_stall[0]`` follow, and the oldest chunk of stream 0 in slice 0
-       waits 34 edges.
-     - The wait is bounded, 34 edges in slice 0 and 7 in slice 1.
+       waits 38 edges.
+     - The wait is bounded, 38 edges in slice 0.
      - Stores filled in slices 2 and 3, then every stream stalled one cycle
        in four in the same phase. Every stored chunk reaches ``m_axis``.
        (``+test=fair_writer``)
@@ -371,7 +373,11 @@ Broken copies
 -------------
 
 ``run.sh`` was run on altered copies of both models. Each copy failed, except
-the last two, which show what the models cannot tell apart.
+the last two, which show what the models cannot tell apart. The copies with
+their state counts below were made from the models before the claims took
+their present form (a claimed slot leaves the pointer, and a store's claim
+comes from the pointer passing a blocked stream), except the two rows on
+``WAIT_LIMIT`` and the claims, which were run on the present models.
 
 .. list-table::
    :header-rows: 1
@@ -380,9 +386,9 @@ the last two, which show what the models cannot tell apart.
      - Report
    * - chain, stores of 4 entries
      - ``store overflow`` after 51,072 states
-   * - chain, ``WAIT_LIMIT`` = 33
+   * - chain, ``WAIT_LIMIT`` = 37
      - ``invariant "oldest stored chunk waits at most WAIT_LIMIT edges"
-       failed`` after 3,563,227 states
+       failed`` after 11,383,650 states
    * - chain, ``HOLD_LIMIT`` = 4
      - ``dispatcher sent a stream that the writer holds`` after 937 states
    * - chain, ``up_stall`` from a backlog of three, stores of 5 entries
@@ -409,5 +415,5 @@ the last two, which show what the models cannot tell apart.
        11,336 states
    * - chain, block on the newest sample of ``dn_stall_r`` alone
      - no error (1,096,036 states), and the output stage model also passes
-   * - chain without the urgent priority
-     - no error (4,288,872 states)
+   * - chain without the claims, in the slices and at the dispatcher
+     - no error (2,893,606 states)

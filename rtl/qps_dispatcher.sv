@@ -47,16 +47,21 @@ module qps_dispatcher (
 
   // A stream whose turn came while slice 0 held it claims the next slot it can
   // take. Without the claim, a stream held in a fixed phase of the rotation can
-  // miss its turn every time.
+  // miss its turn every time. A claimed slot leaves the pointer where it was,
+  // so a stream regains a claim only when the pointer passes it again, and
+  // streams with no claim still get their turns however often others are held.
   // The four candidate sets are searched side by side and the first that is
   // not empty wins, which keeps the choice off a chain of muxes into the
   // queue's read address.
+  logic claimed;
+
   assign eligible = ready & ~held;
   assign claim = eligible & passed;
   assign claim_upper = claim & priority_mask;
   assign eligible_upper = eligible & priority_mask;
+  assign claimed = claim != 8'd0;
   assign chosen = (claim_upper != 8'd0) ? claim_upper & (~claim_upper + 8'd1) :
-                  (claim != 8'd0) ? claim & (~claim + 8'd1) :
+                  claimed ? claim & (~claim + 8'd1) :
                   (eligible_upper != 8'd0) ? eligible_upper & (~eligible_upper + 8'd1) :
                   eligible & (~eligible + 8'd1);
   assign below = chosen - 8'd1;
@@ -77,9 +82,11 @@ module qps_dispatcher (
     if (!rst_n) begin
       priority_mask <= '1;
       passed <= '0;
+    end else if (claimed) begin
+      passed <= passed & ~chosen;
     end else if (read_valid) begin
       priority_mask <= priority_next;
-      passed <= (passed | (scanned & ready & held)) & ~chosen;
+      passed <= passed | (scanned & ready & held);
     end
   end
 

@@ -43,11 +43,13 @@ module qps_stall_buffer (
   logic [7:0]       double;
   logic [7:0]       hold;
   logic [7:0]       ready;
-  logic [7:0]       urgent;
-  logic [7:0]       candidate;
-  logic [7:0]       upper;
-  logic [7:0]       pool;
+  logic [7:0]       passed;
+  logic [7:0]       claim;
+  logic [7:0]       claim_upper;
+  logic [7:0]       ready_upper;
+  logic             claimed;
   logic [7:0]       pick;
+  logic [7:0]       scanned;
   logic [7:0]       leave;
   logic             capture;
   logic             swap;
@@ -97,11 +99,19 @@ module qps_stall_buffer (
   assign capture = arrive_live && ((arrive_stream & hold) != 8'd0 || read);
   assign pass = arrive_live && !capture;
 
-  // round robin, streams that waited blocked with chunks in store first
-  assign candidate = ((ready & urgent) != 8'd0) ? (ready & urgent) : ready;
-  assign upper = candidate & round_mask;
-  assign pool = (upper != 8'd0) ? upper : candidate;
-  assign pick = pool & (~pool + 8'd1);
+  // round robin with claims
+  // A stream that the pointer passes while it is blocked with chunks stored
+  // claims the next cycle in which it is ready. A claimed pick leaves the
+  // pointer where it was, so claims cannot starve the streams without one.
+  assign claim = ready & passed;
+  assign claim_upper = claim & round_mask;
+  assign ready_upper = ready & round_mask;
+  assign claimed = claim != 8'd0;
+  assign pick = (claim_upper != 8'd0) ? claim_upper & (~claim_upper + 8'd1) :
+                claimed ? claim & (~claim + 8'd1) :
+                (ready_upper != 8'd0) ? ready_upper & (~ready_upper + 8'd1) :
+                ready & (~ready + 8'd1);
+  assign scanned = ((pick & round_mask) != 8'd0) ? (round_mask & (pick - 8'd1)) : (round_mask | (pick - 8'd1));
 
   assign leave = pick;
   assign swap = capture && (arrive_stream & leave) != 8'd0;
@@ -142,7 +152,7 @@ module qps_stall_buffer (
       read_slot <= '0;
       write_slot <= '0;
       round_mask <= '1;
-      urgent <= '0;
+      passed <= '0;
       pending_stream <= '0;
       last_capture <= '0;
       capture_valid <= 1'b0;
@@ -163,10 +173,12 @@ module qps_stall_buffer (
           read_slot[s] <= read_slot[s] + 4'd1;
         end
       end
-      if (read) begin
+      if (claimed) begin
+        passed <= passed & ~pick;
+      end else if (read) begin
         round_mask <= ~(pick | (pick - 8'd1));
+        passed <= passed | (scanned & occupied & blocked);
       end
-      urgent <= (urgent | (occupied & blocked)) & ~leave;
       pending_stream <= from_memory ? leave : 8'd0;
       last_capture <= capture ? arrive_stream : 8'd0;
       capture_valid <= capture;

@@ -16,7 +16,6 @@ module qps_lead_cycle_checks
   input logic [7:0] arrive_stream,
   input logic [7:0] occupied,
   input logic [7:0] ready,
-  input logic [7:0] urgent,
   input logic [7:0] leave
 );
 
@@ -78,28 +77,25 @@ module qps_lead_cycle_checks
     else $error("lead cycle: stall lookup %b, live %b, stream %08b, occupied %08b, stalled %08b the cycle before",
                 stall_result, $past(arrive_live), $past(arrive_stream), $past(occupied), $past(blocked));
 
-  // store round robin: with no urgent stream ready, a ready stream leaves
-  // within eight cycles in a row in which it is ready
+  // store round robin: a ready stream leaves within 15 cycles in a row in
+  // which it is ready
   logic [7:0][3:0] ready_wait = '0;
-  logic            plain;
   longint          ready_waits = 0;
-
-  assign plain = (ready & urgent) == 8'd0;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      if (reset || !plain || !ready[s] || leave[s]) begin
+      if (reset || !ready[s] || leave[s]) begin
         ready_wait[s] <= 4'd0;
       end else if (ready_wait[s] != 4'd15) begin
         ready_wait[s] <= ready_wait[s] + 4'd1;
       end
     end
-    if (checking && plain && (ready & ~leave) != 8'd0) ready_waits <= ready_waits + 1;
+    if (checking && (ready & ~leave) != 8'd0) ready_waits <= ready_waits + 1;
   end
 
   for (genvar s = 0; s < 8; s++) begin : store_wait
-    lead_store_wait: assert property (@(posedge clk) disable iff (!checking || reset) ready_wait[s] < 4'd8)
-      else $error("store round robin: stream %0d ready for eight cycles without leaving", s);
+    lead_store_wait: assert property (@(posedge clk) disable iff (!checking || reset) ready_wait[s] < 4'd15)
+      else $error("store round robin: stream %0d ready for 15 cycles without leaving", s);
   end
 
   // transfers checked, printed so that a run which checks nothing shows
@@ -139,6 +135,48 @@ bind qps_slice qps_lead_cycle_checks lead_cycle_checks (
   .arrive_stream (stall_buffer.arrive_stream),
   .occupied      (stall_buffer.occupied),
   .ready         (stall_buffer.ready),
-  .urgent        (stall_buffer.urgent),
   .leave         (stall_buffer.leave)
+);
+
+// dispatcher round robin: an eligible stream takes a slot within 15 cycles in
+// a row in which it is eligible
+module qps_dispatch_checks (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [7:0] eligible,
+  input logic [7:0] chosen
+);
+
+  logic [7:0][3:0] eligible_wait = '0;
+  logic            checking = 1'b0;
+  longint          eligible_waits = 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checking <= 1'b1;
+    for (int s = 0; s < 8; s++) begin
+      if (!rst_n || !eligible[s] || chosen[s]) begin
+        eligible_wait[s] <= 4'd0;
+      end else if (eligible_wait[s] != 4'd15) begin
+        eligible_wait[s] <= eligible_wait[s] + 4'd1;
+      end
+    end
+    if (checking && rst_n && (eligible & ~chosen) != 8'd0) eligible_waits <= eligible_waits + 1;
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : dispatch_wait
+    lead_dispatch_wait: assert property (@(posedge clk) disable iff (!checking || !rst_n) eligible_wait[s] < 4'd15)
+      else $error("dispatcher round robin: stream %0d eligible for 15 cycles without a slot", s);
+  end
+
+  final begin
+    $display("LEAD %m: %0d eligible waits", eligible_waits);
+  end
+
+endmodule
+
+bind qps_dispatcher qps_dispatch_checks dispatch_checks (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .eligible (eligible),
+  .chosen   (chosen)
 );

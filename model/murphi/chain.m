@@ -8,7 +8,7 @@ const
   STORE_SIZE: THRESHOLD + RESERVE;
   SEQ_SIZE: 3;
   WINDOW: 6;
-  WAIT_LIMIT: 34;
+  WAIT_LIMIT: 38;
   HOLD_LIMIT: 5;
   IN_FLIGHT: 40;
 
@@ -38,7 +38,7 @@ type
     stall_last: stalls_t;
     stall_before: stalls_t;
     up_stall: stalls_t;
-    urgent: stalls_t;
+    passed: stalls_t;
     next: stream_t;
     wait: array[stream_t] of 0..WAIT_LIMIT + 1;
   end;
@@ -112,23 +112,25 @@ var
   ready: stalls_t;
   left: stalls_t;
   old_backlog: array[stream_t] of backlog_t;
+  scanned: stalls_t;
   any_ready: boolean;
-  urgent_ready: boolean;
+  claimed: boolean;
   found: boolean;
   pick: stream_t;
   t: stream_t;
 begin
   any_ready := false;
-  urgent_ready := false;
+  claimed := false;
   for s: stream_t do
     blocked[s] := st.dn_stall[s] | st.stall_last[s] | st.stall_before[s];
     ready[s] := st.backlog[s] > 0 & !blocked[s];
     left[s] := false;
+    scanned[s] := false;
     old_backlog[s] := st.backlog[s];
     if ready[s] then
       any_ready := true;
-      if st.urgent[s] then
-        urgent_ready := true;
+      if st.passed[s] then
+        claimed := true;
       end;
     end;
   end;
@@ -139,7 +141,7 @@ begin
     found := false;
     t := st.next;
     for i := 1 to STREAMS do
-      if !found & ready[t] & (st.urgent[t] | !urgent_ready) then
+      if !found & ready[t] & (st.passed[t] | !claimed) then
         pick := t;
         found := true;
       end;
@@ -147,7 +149,14 @@ begin
     end;
     pop(st, pick, out);
     left[pick] := true;
-    st.next := other(pick);
+
+    -- a claimed pick leaves the pointer, a turn passes the streams before it
+    if !claimed then
+      if pick != st.next then
+        scanned[st.next] := true;
+      end;
+      st.next := other(pick);
+    end;
     if x.valid then
       push(st, x);
     end;
@@ -179,7 +188,7 @@ begin
   -- registers
   st.dn := out;
   for s: stream_t do
-    st.urgent[s] := (st.urgent[s] | (old_backlog[s] > 0 & blocked[s])) & !left[s];
+    st.passed[s] := (st.passed[s] | (scanned[s] & old_backlog[s] > 0 & blocked[s])) & !left[s];
     st.up_stall[s] := st.dn_stall[s] | old_backlog[s] >= THRESHOLD;
     st.stall_before[s] := st.stall_last[s];
     st.stall_last[s] := st.dn_stall[s];
@@ -246,7 +255,7 @@ startstate "reset"
       slice[k].stall_last[s] := true;
       slice[k].stall_before[s] := true;
       slice[k].up_stall[s] := true;
-      slice[k].urgent[s] := false;
+      slice[k].passed[s] := false;
       if fair then
         slice[k].wait[s] := 0;
       else
@@ -370,12 +379,16 @@ begin
     assert !ustall_last[chosen] "chunk sent against up_stall";
     assert held_for[chosen] < HOLD_LIMIT "dispatcher sent a stream that the writer holds";
 
-    -- a held stream passed over on the way to the chosen one keeps a claim
-    if chosen != pointer & held[pointer] then
-      passed[pointer] := true;
+    -- a held stream passed over on the way to the chosen one keeps a claim,
+    -- and a claimed slot leaves the pointer
+    if claimed then
+      passed[chosen] := false;
+    else
+      if chosen != pointer & held[pointer] then
+        passed[pointer] := true;
+      end;
+      pointer := other(chosen);
     end;
-    passed[chosen] := false;
-    pointer := other(chosen);
 
     choice.valid := true;
     choice.stream := chosen;

@@ -58,7 +58,7 @@ var
   stall_before: array[stream_t] of boolean;
   up_stall: array[stream_t] of boolean;
   up_seen: array[stream_t] of array[1..LATE] of boolean;
-  urgent: array[stream_t] of boolean;
+  passed: array[stream_t] of boolean;
   next: stream_t;
   in_next: array[stream_t] of seq_t;
 
@@ -158,7 +158,7 @@ startstate "reset"
     for i := 1 to LATE do
       up_seen[s][i] := true;
     end;
-    urgent[s] := false;
+    passed[s] := false;
     in_next[s] := 0;
   end;
   idle(meta_read);
@@ -191,10 +191,10 @@ var
   out: out_t;
   blocked: array[stream_t] of boolean;
   ready: array[stream_t] of boolean;
+  scanned: array[stream_t] of boolean;
   old_backlog: array[stream_t] of backlog_t;
   any_ready: boolean;
-  urgent_ready: boolean;
-  first_ready: boolean;
+  claimed: boolean;
   found: boolean;
   take: boolean;
   single: boolean;
@@ -247,15 +247,16 @@ begin
 
   -- stream state
   any_ready := false;
-  urgent_ready := false;
+  claimed := false;
   for s: stream_t do
     blocked[s] := dn_stall[s] | stall_last[s] | stall_before[s];
     ready[s] := backlog[s] > 0 & !blocked[s];
     old_backlog[s] := backlog[s];
+    scanned[s] := false;
     if ready[s] then
       any_ready := true;
-      if urgent[s] then
-        urgent_ready := true;
+      if passed[s] then
+        claimed := true;
       end;
     end;
   end;
@@ -277,23 +278,28 @@ begin
     out.source := PASS;
   end;
 
-  -- oldest chunk of one ready stream leaves, urgent streams first
+  -- oldest chunk of one ready stream leaves, claims first
   if any_ready then
     found := false;
-    first_ready := true;
     for i := 0 to STREAMS - 1 do
       u := (next + i) % STREAMS;
-      if !found & ready[u] then
-        if urgent[u] | !urgent_ready then
-          t := u;
-          found := true;
-        else
-          first_ready := false;
-        end;
+      if !found & ready[u] & (passed[u] | !claimed) then
+        t := u;
+        found := true;
       end;
     end;
-    cover "urgent stream chosen ahead of the round-robin turn" !first_ready;
-    next := (t + 1) % STREAMS;
+    cover "stream with a claim chosen" claimed;
+
+    -- a claimed pick leaves the pointer, a turn passes the streams before it
+    if !claimed then
+      for i := 0 to STREAMS - 1 do
+        u := (next + i) % STREAMS;
+        if (t - next + STREAMS) % STREAMS > i then
+          scanned[u] := true;
+        end;
+      end;
+      next := (t + 1) % STREAMS;
+    end;
 
     single := backlog[t] = 1;
     double := backlog[t] = 2;
@@ -395,7 +401,7 @@ begin
   dn := out;
   in_data := x;
   for s: stream_t do
-    urgent[s] := (urgent[s] | (old_backlog[s] > 0 & blocked[s])) & !(any_ready & s = t);
+    passed[s] := (passed[s] | (scanned[s] & old_backlog[s] > 0 & blocked[s])) & !(any_ready & s = t);
     for i := LATE to 2 by -1 do
       up_seen[s][i] := up_seen[s][i - 1];
     end;

@@ -7,7 +7,7 @@ build=${1:-$here/../../build/model}
 [ $# -gt 0 ] && shift
 models=${*:-"$here/chain.m $here/output_stage.m"}
 threads=${MODEL_THREADS:-2}
-limit=${MODEL_TIME_LIMIT:-300}
+limit=${MODEL_TIME_LIMIT:-600}
 
 rumur=$(command -v rumur) || { echo "model: rumur not found on PATH" >&2; exit 2; }
 cc=${CC:-cc}
