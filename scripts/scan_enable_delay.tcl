@@ -78,6 +78,41 @@ if {![info exists ::env(SCAN_EN_SESSION)]} {
     puts $table $row
   }
   close $table
+
+  # hold-side separation of each level and corner
+  # A change of scan_en must reach no SE pin before the edge of clk that it
+  # follows has reached every register.
+  set table [open $out/hold_side.tsv w]
+  puts $table [join {level corner latest_clk_ps latest_clk_pin earliest_se_ps earliest_se_pin separation_ps} \t]
+  foreach level $levels {
+    foreach corner $corners {
+      set clock ""
+      set enable ""
+      foreach row $rows {
+        lassign [split $row \t] row_level row_corner class transition count earliest latest earliest_pin latest_pin
+        if {$row_level ne $level || $row_corner ne $corner} {
+          continue
+        }
+        if {[string match "clk at *" $class]} {
+          if {$clock eq "" || $latest > [lindex $clock 0]} {
+            set clock [list $latest $latest_pin]
+          }
+        } elseif {$enable eq "" || $earliest < [lindex $enable 0]} {
+          set enable [list $earliest $earliest_pin]
+        }
+      }
+      if {$clock eq "" || $enable eq ""} {
+        puts "FAIL $level $corner: no clock or no scan_en arrival for the hold-side separation"
+        incr failed
+        continue
+      }
+      set separation [format %.1f [expr {[lindex $clock 0] - [lindex $enable 0]}]]
+      puts "ok   $level $corner hold-side separation: clk latest [lindex $clock 0] ps ([lindex $clock 1]) less scan_en earliest [lindex $enable 0] ps ([lindex $enable 1]), $separation ps"
+      incr passed
+      puts $table [join [list $level $corner {*}$clock {*}$enable $separation] \t]
+    }
+  }
+  close $table
   puts "$passed passed, $failed failed"
   exit [expr {$failed > 0}]
 }
@@ -396,6 +431,68 @@ foreach {class pattern} $classes {
   result [expr {[llength $unreached] == 0 && $count == $expected($class)}] $text
   foreach name [lrange $unreached 0 9] {
     puts "  unreached: $name"
+  }
+}
+
+# rising edge of clk at the same registers
+# It is timed on the basis of the scan_en arrivals, from the input of the port
+# driver with the functional derates, so that the hold-side separation is the
+# latest clock arrival less the earliest SE arrival. Arrivals of the falling
+# source edge and of falling pin edges are left out.
+create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+sta::find_timing_cmd 1
+
+proc clock_arrival {pin} {
+  set late ""
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \^max (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock source_edge]} {
+      continue
+    }
+    if {$clock ne "clk" || $source_edge ne "^"} {
+      continue
+    }
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$late eq "" || $time > $late} {
+      set late $time
+    }
+  }
+  $paths finish
+  return $late
+}
+
+foreach {class pattern} $classes {
+  set reached 0
+  set earliest ""
+  set latest ""
+  foreach se_pin $pins($class) {
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $se_pin] -filter "lib_pin_name == CLK"]
+    set time ""
+    if {[llength $clock_pin]} {
+      set time [clock_arrival $clock_pin]
+    }
+    if {$time eq ""} {
+      continue
+    }
+    incr reached
+    if {$earliest eq "" || $time < $earliest} {
+      set earliest $time
+      set earliest_pin [get_full_name $clock_pin]
+    }
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+      set latest_pin [get_full_name $clock_pin]
+    }
+  }
+  set count [llength $pins($class)]
+  result [expr {$reached == $count && $count > 0}] "clk at $class: $reached of $count clock pins reached by the rising edge"
+  if {$reached > 0} {
+    puts [format "     clk at %s: %.1f to %.1f ps (%s, %s)" $class $earliest $latest $earliest_pin $latest_pin]
+    lappend rows [join [list $level $corner "clk at $class" rise $reached [format %.1f $earliest] [format %.1f $latest] \
+      $earliest_pin $latest_pin] \t]
   }
 }
 
