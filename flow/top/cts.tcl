@@ -201,6 +201,7 @@ for {set round 0} {$round < 8} {incr round} {
   set sum 0.0
   set count 0
   set leaves {}
+  set trim_points {}
   foreach pin [sta::all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
@@ -212,14 +213,31 @@ for {set round 0} {$round < 8} {incr round} {
     }
     set sum [expr {$sum + $time}]
     incr count
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
     dict lappend leaves [[$driver getInst] getName] $time
+
+    # A flip-flop that the builder hangs on a trunk net is trimmed at its own
+    # clock pin. Trimmed ahead of the trunk buffer, it delayed the whole
+    # subtree, the latest leaves among them, so the trim never converged and
+    # the mean at SS rose from 470 to 636 ps with port registers 79 ps late.
+    set trunk 0
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && [regexp {^(BUF|INV|ICG)} [[[$sink getInst] getMaster] getName]]} {
+        set trunk 1
+      }
+    }
+    if {$trunk} {
+      dict lappend trim_points $pin $time
+    } else {
+      dict lappend trim_points [get_pins [[$driver getInst] getName]/A] $time
+    }
   }
   set mean [expr {$sum / $count}]
 
   set offsets {}
-  dict for {leaf times} $leaves {
-    dict set offsets [get_pins $leaf/A] [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+  dict for {pin times} $trim_points {
+    dict set offsets $pin [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
   }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "qps_slice"} {
