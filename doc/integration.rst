@@ -396,13 +396,43 @@ flat with its four slices, and the slice alone is given beside it.
 The tester or the test controller of the chip must leave at least 2,786.9 ps,
 the latest arrival at SS, between an edge of ``scan_en`` and the next shift
 or capture edge of ``clk``. This includes the fall of ``scan_en`` ahead of
-each capture edge (*Jongsong-QPS test*, section Protocol). On the other side,
-the rising edge of ``clk`` reaches the registers 241.0 to 314.3 ps after the
-pin at FF (flat timing), and ``scan_en`` reaches the first SE pin 68.4 ps
-after its own pin. A change of ``scan_en`` must therefore come at least
-245.9 ps after the edge of ``clk`` at the pin, plus the hold time of the
-flip-flop, so that no register sees it before that edge. The chip's wiring
-up to the ``scan_en`` pin adds to both figures.
+each capture edge (*Jongsong-QPS test*, section Protocol).
+
+On the other side, a change of ``scan_en`` must reach no SE pin before the
+edge of ``clk`` that it follows has reached every register. ``make
+scan-enable-delay`` times the rising edge of ``clk`` to the clock pin of
+every flip-flop and clock gate with an SE pin in the same session as the
+``scan_en`` arrivals, on the same basis: from the input of the port driver,
+with the 5% on-chip variation of the functional constraints, late for the
+clock and early for ``scan_en``. The least separation is the latest clock
+arrival less the earliest SE arrival (``hold_side.tsv``), and the chip must
+keep the larger of the two corners, plus the hold time of the flip-flop.
+The chip's wiring up to the ``scan_en`` pin adds to it.
+
+.. list-table:: Least separation on the hold side
+   :header-rows: 1
+   :widths: 16 10 24 24 26
+
+   * - Level
+     - Corner
+     - Latest ``clk`` at a register
+     - Earliest ``scan_en`` at an SE pin
+     - Separation
+   * - qps_slice
+     - SS
+     - 314.8 ps
+     - 44.6 ps
+     - 270.2 ps
+   * - qps_slice
+     - FF
+     - 186.8 ps
+     - 22.8 ps
+     - 164.0 ps
+
+These are the slice alone as laid out for the present RTL
+(``runs/signoff_07_release_claims.rst``), where the SS figure binds. The
+flat top has not been measured on one basis yet, so its figure, which the
+chip needs, is open.
 
 
 Hand-off views

@@ -733,7 +733,10 @@ twelve bench runs fails or hangs on it. The slice is tested through the top
 bench, as ``dut.u_slice0`` to ``dut.u_slice3``. The limits of both levels ask
 for 85% of the first draw and 70% of the second. The figures below come from
 the draw of seed 1, the default, with every run of the unmutated design
-passing.
+passing. The slice's come from its sign-off run in
+``runs/signoff_07_release_claims.rst``. The top's come from a run of the
+function checks alone on the same RTL, whose bench did not yet have
+``released_streams`` in its stall run.
 
 .. list-table:: Mutants caught, seed 1
    :header-rows: 1
@@ -746,12 +749,11 @@ passing.
      - 30 of 30
      - 19 of 20, one more proved equivalent
    * - ``qps_slice``
-     - 28 of 30
+     - 29 of 30, one more proved equivalent
      - 20 of 20
 
 No bench that observes only the ports and keeps to *Jongsong-QPS interface*
-catches the three survivors, so they stay listed. The round-robin mutant is
-caught by the project's own RTL runs.
+catches the two survivors, so they stay listed.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -766,10 +768,6 @@ caught by the project's own RTL runs.
      - ``clk`` inverted at pin ``CLK`` of
        ``filter.stream[2].field[3].low_gate.icg``
      - equivalent while ``scan_en`` is low
-   * - ``qps_slice``
-     - ``rtl/qps_stall_buffer.sv``, line 139
-     - bit 3 of ``stall_buffer.round_mask`` inverted
-     - changes only the order across streams, caught by ``lead_store_wait``
    * - ``qps_top``
      - ``rtl/qps_setup_decoder.sv``, line 26
      - ``!meta_in[15]`` stuck at 0 in ``u_slice1.decoder.free``
@@ -801,22 +799,3 @@ filter clears valid on a failing chunk with last low and keeps last on the
 others, the aggregator turns the setup chunks it takes into valid low and
 writes footers with end and last high, and the stall store only copies
 metadata.
-
-Round-robin mask of the stall store
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-With bit 3 of the mask inverted, stream 3 is taken out of the upper half of
-the round robin while the pointer lies at or below it and put into it while
-the pointer lies above it. Once it has been chosen it is chosen again in every
-cycle in which it is ready, ahead of other ready streams. Every chunk still
-leaves, in order within its stream, and no store overflows in any bench run,
-so the ports see only a different order across streams and different waits,
-which the interface does not bound at the ports.
-
-The interface bounds the wait inside the slice (Stall store), and the
-lead-cycle checker asserts that bound in every slice as ``lead_store_wait``.
-With the mutant it fails in ``wr_stall_short``, ``dma_backpressure``,
-``stall_fairness`` and ``workload``. The checker names signals inside the
-slice, so it runs in the project's RTL runs (``make lead-cycle-bench``, with
-this mutant as a bad case in ``make lead-cycle-case``) and not in the bench
-that the mutants check uses.

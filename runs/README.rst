@@ -347,6 +347,30 @@ diagnosis and the fix of each run.
      - 0
      - 0
      - cells 1,539.9 um2; the first ECO stage stopped on DRT-1231
+   * - ``signoff_07_release_claims``, slice
+     - final, ECO, ``signoff run --release``
+     - +2.2 ps
+     - 0
+     - +0.0 ps
+     - 0
+     - 0
+     - cells 6,376.8 um2, 56.5% (sign-off figure), claims reworked
+   * - ``signoff_07_release_claims``, top, first run
+     - final report
+     - +18.8 ps
+     - 0
+     - +5.4 ps
+     - 0
+     - not run
+     - port registers -35.6 to +79.1 ps at SS, the tree trim unconverged
+   * - ``signoff_07_release_claims``, top, second run
+     - global route
+     - +4.0 ps
+     - 0
+     - -3.9 ps
+     - 0
+     - not run
+     - port registers -20.1 to +44.0 ps; the ECO stage stopped on DRT-1231
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock

@@ -23,7 +23,7 @@ red.
 |---|---|---|---|
 | 1.0 | `e3fafcd` | clean `make signoff` (`runs/signoff_01_clean.rst`) | SIGNOFF PASS at both levels |
 | 1.0.1 | `9afa5ac` | `make signoff` from a fresh clone, 2 h 21 min (`runs/signoff_04_release.rst`) | SIGNOFF PASS at both levels under `--release` |
-| 1.1 | not yet released | development build, `make signoff-record` (`runs/signoff_06_development.rst`) | SIGNOFF PASS at both levels with `--record` |
+| 1.1 | not yet released | development build, `make signoff-record` (`runs/signoff_06_development.rst`), before the claims were reworked; release build of the present RTL begun (`runs/signoff_07_release_claims.rst`) | development build: SIGNOFF PASS at both levels with `--record`; present RTL: slice SIGNOFF PASS under `--release`, top not yet signed off |
 
 Release 1.0.1 gives the top's Liberty views the whole clock latency to the
 registers, the slices' own insertion included (`doc/integration.rst`,
@@ -31,8 +31,8 @@ Clock), adds the stuck-at ATPG of both levels (`doc/test.rst`, Fault
 coverage) and times every step of `make signoff`.
 
 Release 1.1 adds the following to 1.0.1. Its figures are those of the
-development build, and no `make signoff` from a fresh clone has been run on
-it yet.
+development build unless they name another run, and no `make signoff` from a
+fresh clone has yet run through on it.
 
 - Spare cells on both levels (`doc/plan.rst`, Spare cells): clusters of 12
   low-Vt spares (NAND2, NOR2, inverters, a buffer, AOI21, OAI21, AOI22, XOR2
@@ -51,12 +51,14 @@ it yet.
   pattern (`doc/interface.rst`, Stall store and Dispatcher; `doc/plan.rst`,
   Stall budget). While any stream may leave a slice's store, every slot
   that leaves the slice carries a stored chunk and the arriving chunk is
-  stored in its place, and streams that waited blocked go first.
-  `up_stall` is loaded with `dn_stall` or a backlog of two or more. The
-  dispatcher sends no free turns, and a held stream that it passes over
-  keeps a claim until it next takes a slot. The store bound is
-  2 + 14 = 16 chunks, and the bench measures at most 15 in slice 0 and 14
-  in the other slices.
+  stored in its place. `up_stall` is loaded with `dn_stall` or a backlog of
+  two or more. The dispatcher sends no free turns. At the dispatcher and in
+  every store a round-robin pointer gives the turns, a stream that the
+  pointer passes while it is held claims its next slot, and a claimed slot
+  leaves the pointer where it was, so an eligible or ready stream moves
+  within 15 cycles in a row whatever the other streams' stall patterns. The
+  store bound is 2 + 14 = 16 chunks, and the bench measures at most 15 in
+  slice 0 and 14 in the other slices.
 - The arrival of `scan_en` at every SE pin, measured at SS and FF on both
   levels (`doc/integration.rst`, Scan; `make scan-enable-delay`).
 - The slice's ECO stage mends a hold miss at an input port's flip-flop that
@@ -64,31 +66,46 @@ it yet.
   leaf buffer, and the top's ECO stage keeps two free sites beside every
   cell that its repair places.
 
-The bench cases of the flow control each fail on the RTL of `a199ef5`.
+The bench cases of the flow control each fail on an earlier RTL.
 `wr_stall_periodic` (`make stall-periodic-bench`) stalls stream 2 one cycle
 in every P for P = 4 to 24 while the other seven streams fill the chain.
-Stream 2 sends 711 to 783 chunks in each 6,000-cycle window, with a longest
-wait of 35 to 75 cycles (`build/signoff/logs/stall-periodic-bench.log` of
-the development build), where the RTL of `a199ef5` sent none for P = 4 to
-13 and 15. `stall_release` checks that the first chunk of a stream leaves
-`m_axis` 54 cycles after the writer releases it, and `store_bound` and
-`fair_writer` the store bound and the wait under a fair writer. The
-lead-cycle checker asserts the store's round-robin bound
-(`lead_store_wait`). The Murphi models follow the same rules and pass
-(`doc/protocol_models.rst`).
+Stream 2 sends 665 to 803 chunks in each 6,000-cycle window, with a longest
+wait of 24 to 69 cycles (`build/signoff/logs/stall-periodic-bench.log` of
+`runs/signoff_07_release_claims.rst`), where the RTL of `a199ef5` sent none
+for P = 4 to 13 and 15.
+`released_streams` stalls streams 2 to 5 one cycle in four, each in its own
+phase, and releases streams 0, 1, 6 and 7 after 1,000 cycles held, then
+repeats the case with three random sets of stalled streams and phases.
+Every stream must send at least a sixteenth of each window and wait at most
+128 cycles. Streams 0, 1, 6 and 7 send 744 to 745 chunks in the 6,000
+cycles after their release, with a longest wait of 57 cycles, where the RTL
+of `dd99eda` let streams 0, 1 and 6 send 1 to 8 chunks with waits of 5,905
+to 5,955 cycles. `make released-streams-bench` runs the case with 16 random
+sets and 16 moving patterns of four to seven streams stalled one cycle in
+every 4, 5, 7 or 4. `stall_release` checks that the first chunk of a stream
+leaves `m_axis` 54 cycles after the writer releases it, and `store_bound`
+and `fair_writer` the store bound and the wait under a fair writer. The
+lead-cycle checker asserts the 15-cycle bound of the stores
+(`lead_store_wait`) and of the dispatcher (`lead_dispatch_wait`) in every
+RTL bench run. The Murphi models follow the same rules and pass
+(`doc/protocol_models.rst`), but with two streams they cannot show why the
+claims are needed.
 
 ## Targets and results
 
-Figures are those of the development build of release 1.1 with the
-flow-control RTL (`runs/signoff_06_development.rst`) unless a row names
-another run.
+Figures are those of the development build of release 1.1
+(`runs/signoff_06_development.rst`) unless a row names another run. That
+build predates the reworked claims. The slice of the present RTL was laid
+out and signed off under `--release` in `runs/signoff_07_release_claims.rst`
+(setup +2.2 ps at SS, hold +0.009 ps at FF, 6,376.8 um2, 51.45 mW), and its
+top has not been signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, functional | 1.0 GHz at SS, 30 ps setup and 8 ps hold uncertainty, 5% OCV | slice: setup +1.6 ps, hold +1.2 ps; top: setup +29.4 ps, hold +19.5 ps; flat across both levels: setup +2.5 ps, hold +5.5 ps; port registers of both levels within 42.8 ps of their mean at SS (limit 50 ps) | `signoff run` of each level; `scripts/flat_timing.tcl`; `scripts/targets.tcl` |
 | Clock, shift | 100 MHz | slice: setup +9.0 ns, hold +1.2 ps; top: setup +0.80 ns, hold +19.5 ps; flat hold +5.5 ps | `signoff run` of each level; flat timing |
 | Throughput | one chunk per cycle (`bench_chunks_per_kcycle` at least 1000) | 1000 chunks per 1000 cycles over a 2000-cycle window, all eight streams sorting | bench `+test=workload` under `signoff` |
-| Flow control | a stream moves whenever its writer lets a chunk pass under the stall rule | stream 2 stalled one cycle in every P (P = 4 to 24): 711 to 783 chunks in each 6,000-cycle window, longest wait 35 to 75 cycles; first chunk 54 cycles after release | `make stall-periodic-bench`; bench `stall_release` |
+| Flow control | a stream moves whenever its writer lets a chunk pass under the stall rule | stream 2 stalled one cycle in every P (P = 4 to 24): 665 to 803 chunks in each 6,000-cycle window, longest wait 24 to 69 cycles; streams 2 to 5 stalled one cycle in four in four phases: streams 0, 1, 6 and 7 send 744 to 745 chunks in 6,000 cycles, longest wait 57 cycles; eligible and ready streams move within 15 cycles in every RTL bench run; first chunk 54 cycles after release | `make stall-periodic-bench`; bench `released_streams`; `make lead-cycle-bench`; bench `stall_release` (RTL of `runs/signoff_07_release_claims.rst`) |
 | Size | 24,000 cells per slice and 17,000 in the top (estimates), 25 macros | slice 29,996 cells at synthesis, top 5,876, within the ceilings of 48,000 and 34,000; 25 macros | `signoff` size check; `doc/plan.rst` (Targets) |
 | Outline | slice at most 15,300 um2, top at most 118,700 um2 of bounding box | slice 123.012 x 120.960 um, 14,880 um2; top 416.640 x 277.760 um with a 166.656 x 124.992 um notch, 115,727 um2 | `signoff` goals check |
 | Utilization | slices 54%; top channels at most 12 um | slice 56.7% routed, inside the 54% +/- 4 that `scripts/targets.tcl` holds it to; channels at most 11.95 um | `scripts/targets.tcl` |
@@ -114,16 +131,23 @@ timing and power figures that rest on it are estimates, and the views say so.
 None stands in `signoff/pending`. Known limits, each written down where it
 applies:
 
-- Release 1.1 has had no `make signoff` from a fresh clone. Its development
-  build did not run as one command: the top's ECO stage stopped once and was
-  run again after its fix, and the steps after the top's GDS were run by
-  hand in the script's order (`runs/signoff_06_development.rst`).
-- The slice's margins are thin: setup +1.6 ps at SS and hold +1.2 ps at FF
-  in its own run (+5.5 ps hold flat). Flat setup across both levels is
-  +2.5 ps.
-- The top's ECO stage keeps new cells two sites clear of their neighbours at
-  the sides only. A new cell above or below a routed flip-flop once left a
-  pin with no access point and stopped the router, and can again.
+- The present RTL, with the reworked claims, has no signed-off top. Its
+  release build from a fresh clone signed the slice off under `--release`,
+  and the top failed twice: the tree's skew trim did not converge (port
+  registers 79 ps late), and the ECO stage stopped on DRT-1231. Both stages
+  were mended and the top was being rebuilt in the same clone when this was
+  written (`runs/signoff_07_release_claims.rst`). No build of this RTL has
+  run as one `make signoff`, and the figures of the Targets table, the
+  integration notes and the grid document are those of the development
+  build of the earlier RTL unless they name that run.
+- The hold-side separation of `scan_en` for the flat top, which the chip
+  needs, has not been measured on one basis. The slice alone needs 270.2 ps
+  at SS (`doc/integration.rst`, Scan).
+- The slice's margins are thin: setup +2.2 ps at SS and hold +0.009 ps at
+  FF in its sign-off run under `--release`.
+- The top's ECO stage reroutes the nets of unchanged cells above and below
+  each new cell, against the DRT-1231 stop, but that stage had not finished
+  its first run when this was written.
 - The supply points of both `signoff/*.toml` files are printed by
   `scripts/slice_power_sources.tcl` and `scripts/top_power_sources.tcl` from
   the final databases and committed. Nothing checks that they match the
@@ -141,12 +165,16 @@ applies:
   engine (`scripts/atpg`) is the project's own around the network and SAT
   solver of the quaigh crate, because quaigh's own ATPG command cannot model
   the register files' unknown outputs (`doc/test.rst`, Fault coverage).
-- Three mutants survive, two in the slice (28 of 30) and one in the top (19
-  of 20). Two change no output, and the third changes only the order across
-  streams, which the interface leaves free (`doc/test.rst`, Mutation check).
-- The lead-cycle assertions name registers inside the slice, which `signoff`
-  does not let its bench reach, so they run in the project's own RTL runs
-  only, not on netlists.
+- Two mutants survive, one in the slice (29 of 30) and one in the top (19
+  of 20). Neither changes an output in functional mode (`doc/test.rst`,
+  Mutation check).
+- The lead-cycle assertions and the round-robin bounds name registers
+  inside the slice and the dispatcher, which `signoff` does not let its
+  bench reach, so they run in the project's own RTL runs only, not on
+  netlists.
+- The Murphi models have two streams, so they cannot show why the claims
+  are needed, and they pass with the claims removed
+  (`doc/protocol_models.rst`).
 
 ## Layout of the repository
 
@@ -185,15 +213,16 @@ SIGNOFF PASS signs a level off. `make model` also needs Debian's `rumur`.
 | `make views` | the hand-off views of both levels from their final products, into `build/<level>/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner and SDC per mode (`make views-check`, `make model-check` read and check them) |
 | `make spares-check` | the spare cells of both final databases against the plan: count by type, reach, tied inputs, open outputs, and places and masters unchanged since the spare stage (part of `make signoff`; its bad case is in `make checks-cases`) |
 | `make slice-eco-metal [SLICE_ECO_EDITS=FILE]` | a metal-only ECO of the final slice from an edit file of spare connections, into `build/qps_slice_eco/`; judged by `signoff run signoff/qps_slice_eco.toml -D layout=qps_slice_eco`. The default edit file, `tests/cases/eco_hold_buffer.eco`, is the rehearsal's: it names cells and nets of the slice laid out before the flow-control change and runs at commit `381dba5`, where it was rehearsed (`runs/eco_01_rehearsal.rst`); it is outside CI and `make signoff` |
-| `make lead-cycle-bench`, `make lead-cycle-case` | the lead-cycle and store round-robin assertions on the RTL in every bench run, and their bad cases |
+| `make lead-cycle-bench`, `make lead-cycle-case` | the lead-cycle assertions and the round-robin bounds of the stores and the dispatcher on the RTL in every bench run, and their bad cases |
 | `make scan-enable-delay` | the arrival of each `scan_en` edge at every SE pin of the scan flip-flops and clock gates, at SS and FF, for the slice and for the top flat with its slices, from the sign-off netlists and parasitics, after its bad case (one SE pin tied low) has failed it (part of `make signoff`, after the top's sign-off run) |
 | `make stall-periodic-bench` | the periodic writer stall (stream 2 stalled one cycle in every P, P = 4 to 24, 6,000 cycles counted for each) on the RTL with the lead-cycle checker, about 150,000 cycles (in CI and `make signoff`) |
+| `make released-streams-bench` | `released_streams_long` on the RTL with the lead-cycle checker: the fixed case, 16 random sets of four streams stalled one cycle in four in four phases, and 16 moving patterns of four to seven stalled streams, about 103,000 cycles (in CI and `make signoff`) |
 | `make atpg` | stuck-at ATPG of both levels' final netlists and the slice's pattern simulation through its chains; builds its engine into `build/tools` with cargo when missing (outside CI) |
 | `make atpg-top-sim` | three of the top's patterns through the chains of the top and its slices, and the same with one expected bit inverted, which must fail (outside `make signoff`; 2 h 3 min for three patterns with the flipped-bit case beside them, and 38 min for one, `runs/signoff_03_build_time.rst`) |
 | `make route-markers` | the slice's first detailed routing iteration again, with its violations sorted |
 | `make stage-times MAKE_LOG=FILE` | wall time and threads of every stage of a build |
 | `scripts/route_compare OUT LOG_A ODB_A LOG_B ODB_B` | two detailed routes of one database compared by DEF and by the violations of every iteration |
-| `make model` | the Murphi protocol models (outside CI; 147 s and 36 s at two threads, `doc/protocol_models.rst`) |
+| `make model` | the Murphi protocol models (outside CI; 257 s and 47 s at two threads, `doc/protocol_models.rst`) |
 
 Every stage writes its database under `build/`, and a stage is redone when
 the content of one of its inputs changes.
