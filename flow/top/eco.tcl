@@ -98,52 +98,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The padding keeps new cells off the sides of old ones only. A new cell in
-# the row above or below a routed flip-flop left its SI pin with no access
-# point twice (DRT-1231 on u_egress/stage_meta[13] and [14]), so the nets of
-# every unchanged cell that touches a new, moved or resized cell from above
-# or below are rerouted too.
-set changed {}
-set rows {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  set entry [list $inst [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-  if {[dict exists $before $name] && [dict get $before $name] eq
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    if {![$inst isFixed] && ![[$inst getMaster] isBlock]} {
-      dict lappend rows [$box yMin] $entry
-      dict lappend rows [$box yMax] $entry
-    }
-  } else {
-    lappend changed $entry
-  }
-}
-set neighbours {}
-foreach entry $changed {
-  lassign $entry inst x0 x1 y0 y1
-  foreach edge [list $y0 $y1] {
-    if {![dict exists $rows $edge]} {
-      continue
-    }
-    foreach other [dict get $rows $edge] {
-      lassign $other neighbour nx0 nx1
-      if {$nx0 <= $x1 && $nx1 >= $x0} {
-        dict set neighbours [$neighbour getName] $neighbour
-      }
-    }
-  }
-}
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "eco: [dict size $neighbours] cells above or below the changed ones"
-
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
