@@ -6,8 +6,9 @@ of commit ``92acfab``, whose RTL gives a claimed slot at the dispatcher and in
 every stall store without moving the round-robin pointer
 (``doc/interface.rst``, Stall store and Dispatcher). The machine had 15 cores
 (AMD EPYC, 32 MiB L3) and 47 GiB. The slice was laid out and signed off under
-``--release`` in that build. The top failed twice and was rebuilt from its
-clock tree stage and from its ECO stage after each fix, in the same clone.
+``--release`` in that build. The top failed at its tree, was rebuilt in the
+same clone after a fix, and then stopped twice in its ECO stage, so it has
+no sign-off run.
 
 The slice
 ---------
@@ -102,17 +103,26 @@ stopped after 1,440 s::
    [ERROR DRT-1231] Pin u_egress/stage_meta\[14\]$_DFF_P_/SI does not have access point
 
 This is the failure of ``signoff_06_development`` on ``stage_meta[13]``,
-which the side padding of new cells did not cover. The ECO stage now also
-reroutes the nets of every unchanged cell that touches a changed one from
-above or below (``100cdf6``). Its third run counted 203 such cells and 839
-nets to reroute.
+which the side padding of new cells was taken to mend. For a third run the
+ECO stage also rerouted the nets of every unchanged cell that touches a
+changed one from above or below (``100cdf6``, 203 cells and 839 nets). It
+stopped on the same pin in its second routing iteration::
+
+   [INFO DRT-0199]   Number of violations = 125.
+   [ERROR DRT-1231] Pin u_egress/stage_meta\[14\]$_DFF_P_/SI does not have access point
+
+Rerouting the pin's neighbours therefore does not mend it, and the change
+was taken out again (``29a47f0``). The ECO stage writes no database when
+the router stops, so the cells around the pin after legalization were not
+looked at.
 
 What was not done
 -----------------
 
 No build of this RTL has run as one ``make signoff``, and the top has not
-been signed off on it. The third top run, from the ECO stage, was still
-running when this record was written, so the top's figures, the flat
-timing, the ``scan_en`` hold-side separation of the flat top and the own
-checks that read the top are not given here. ``build/signoff/times.txt``
-holds the steps of both ``make signoff`` runs.
+been signed off on it. The top's figures, the flat timing, the ``scan_en``
+hold-side separation of the flat top and the own checks that read the top
+are not given here. ``build/signoff/times.txt`` holds the steps of both
+``make signoff`` runs. The next step is to keep the ECO stage's legalized
+database when the router stops, find what blocks the SI pin, and route the
+top again from its ECO stage.

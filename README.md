@@ -23,7 +23,7 @@ red.
 |---|---|---|---|
 | 1.0 | `e3fafcd` | clean `make signoff` (`runs/signoff_01_clean.rst`) | SIGNOFF PASS at both levels |
 | 1.0.1 | `9afa5ac` | `make signoff` from a fresh clone, 2 h 21 min (`runs/signoff_04_release.rst`) | SIGNOFF PASS at both levels under `--release` |
-| 1.1 | not yet released | development build, `make signoff-record` (`runs/signoff_06_development.rst`), before the claims were reworked; release build of the present RTL begun (`runs/signoff_07_release_claims.rst`) | development build: SIGNOFF PASS at both levels with `--record`; present RTL: slice SIGNOFF PASS under `--release`, top not yet signed off |
+| 1.1 | not yet released | development build, `make signoff-record` (`runs/signoff_06_development.rst`), before the claims were reworked; release build of the present RTL (`runs/signoff_07_release_claims.rst`), whose top stopped in its ECO stage | development build: SIGNOFF PASS at both levels with `--record`; present RTL: slice SIGNOFF PASS under `--release`, top not signed off |
 
 Release 1.0.1 gives the top's Liberty views the whole clock latency to the
 registers, the slices' own insertion included (`doc/integration.rst`,
@@ -133,10 +133,10 @@ applies:
 
 - The present RTL, with the reworked claims, has no signed-off top. Its
   release build from a fresh clone signed the slice off under `--release`,
-  and the top failed twice: the tree's skew trim did not converge (port
-  registers 79 ps late), and the ECO stage stopped on DRT-1231. Both stages
-  were mended and the top was being rebuilt in the same clone when this was
-  written (`runs/signoff_07_release_claims.rst`). No build of this RTL has
+  and the top failed: the tree's skew trim did not converge (port registers
+  79 ps late), which is mended, and then the ECO stage stopped twice on
+  DRT-1231 at `u_egress/stage_meta[14]/SI`, which is not
+  (`runs/signoff_07_release_claims.rst`). No build of this RTL has
   run as one `make signoff`, and the figures of the Targets table, the
   integration notes and the grid document are those of the development
   build of the earlier RTL unless they name that run.
@@ -145,9 +145,11 @@ applies:
   at SS (`doc/integration.rst`, Scan).
 - The slice's margins are thin: setup +2.2 ps at SS and hold +0.009 ps at
   FF in its sign-off run under `--release`.
-- The top's ECO stage reroutes the nets of unchanged cells above and below
-  each new cell, against the DRT-1231 stop, but that stage had not finished
-  its first run when this was written.
+- The top's ECO stage keeps new cells two sites clear of their neighbours at
+  the sides only. After repair the router has stopped three times on a
+  flip-flop's SI pin with no access point (DRT-1231), once in the
+  development build and twice on the present RTL, and rerouting the nets of
+  the cells above and below did not mend it.
 - The supply points of both `signoff/*.toml` files are printed by
   `scripts/slice_power_sources.tcl` and `scripts/top_power_sources.tcl` from
   the final databases and committed. Nothing checks that they match the
@@ -227,8 +229,8 @@ SIGNOFF PASS signs a level off. `make model` also needs Debian's `rumur`.
 Every stage writes its database under `build/`, and a stage is redone when
 the content of one of its inputs changes.
 
-CI took 7.5 minutes on a fresh clone of commit `4047392` at `nice` 19
-beside the development build of `runs/signoff_06_development.rst`. The steps
+CI took 10.7 minutes on a fresh clone of commit `b3e3762` at `nice` 19
+beside the top's ECO stage of `runs/signoff_07_release_claims.rst`. The steps
 below were timed on a fresh clone of commit `1d79343`, on a slower machine
 (`runs/signoff_03_build_time.rst`, CI by step):
 
