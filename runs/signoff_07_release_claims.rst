@@ -112,9 +112,14 @@ stopped on the same pin in its second routing iteration::
    [ERROR DRT-1231] Pin u_egress/stage_meta\[14\]$_DFF_P_/SI does not have access point
 
 Rerouting the pin's neighbours therefore does not mend it, and the change
-was taken out again (``29a47f0``). The ECO stage writes no database when
-the router stops, so the cells around the pin after legalization were not
-looked at.
+was taken out again (``29a47f0``). The stage was then run once more up to
+its detailed routing, with the legalized database written out. Within 3 um
+of the flip-flop no cell is new, moved or resized, and every net of the
+flip-flop keeps its wires. Its SI pin is driven by ``hold4426``, a hold
+buffer of the flow's earlier repair. The stop therefore does not come from a
+new neighbour. The router recomputes the pin's access among wires that the
+stage keeps, and destroying the wires of the nets on the stopped pin's
+flip-flop and routing again is the remedy still to be tried.
 
 What was not done
 -----------------
@@ -123,6 +128,5 @@ No build of this RTL has run as one ``make signoff``, and the top has not
 been signed off on it. The top's figures, the flat timing, the ``scan_en``
 hold-side separation of the flat top and the own checks that read the top
 are not given here. ``build/signoff/times.txt`` holds the steps of both
-``make signoff`` runs. The next step is to keep the ECO stage's legalized
-database when the router stops, find what blocks the SI pin, and route the
-top again from its ECO stage.
+``make signoff`` runs. The next step is to reroute the nets of the stopped
+pin's flip-flop in the ECO stage and route the top again from that stage.

@@ -148,8 +148,10 @@ applies:
 - The top's ECO stage keeps new cells two sites clear of their neighbours at
   the sides only. After repair the router has stopped three times on a
   flip-flop's SI pin with no access point (DRT-1231), once in the
-  development build and twice on the present RTL, and rerouting the nets of
-  the cells above and below did not mend it.
+  development build and twice on the present RTL. No new cell lay within
+  3 um of the stopped flip-flop, rerouting the nets of the cells above and
+  below did not mend it, and rerouting the flip-flop's own nets has not been
+  tried.
 - The supply points of both `signoff/*.toml` files are printed by
   `scripts/slice_power_sources.tcl` and `scripts/top_power_sources.tcl` from
   the final databases and committed. Nothing checks that they match the
