@@ -370,7 +370,7 @@ diagnosis and the fix of each run.
      - -3.9 ps
      - 0
      - not run
-     - port registers -20.1 to +44.0 ps; the ECO stage stopped on DRT-1231, twice
+     - port registers -20.1 to +44.0 ps; the ECO stage stopped on DRT-1231 twice, then routed to 0 violations with the stopped flip-flop's nets rerouted
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock

@@ -117,9 +117,19 @@ its detailed routing, with the legalized database written out. Within 3 um
 of the flip-flop no cell is new, moved or resized, and every net of the
 flip-flop keeps its wires. Its SI pin is driven by ``hold4426``, a hold
 buffer of the flow's earlier repair. The stop therefore does not come from a
-new neighbour. The router recomputes the pin's access among wires that the
-stage keeps, and destroying the wires of the nets on the stopped pin's
-flip-flop and routing again is the remedy still to be tried.
+new neighbour.
+
+The stage now reroutes the nets of any flip-flop listed in
+``build/qps_top/5_4_eco_reroute.txt``, and the make rule runs it up to three
+times, adding the flip-flop of each DRT-1231 stop to that list. With
+``stage_meta[14]`` listed, one run of the stage by hand in the clone (14
+threads, the rule's own retry not exercised) rerouted 370 nets and left
+425, 53, 43 and 0 violations in 1,525 s::
+
+   eco: before, 2 slew
+   eco: nets of u_egress/stage_meta\[14\]$_DFF_P_ rerouted after a pin access stop
+   eco: 370 nets rerouted
+   [INFO DRT-0199]   Number of violations = 0.
 
 What was not done
 -----------------
@@ -128,5 +138,6 @@ No build of this RTL has run as one ``make signoff``, and the top has not
 been signed off on it. The top's figures, the flat timing, the ``scan_en``
 hold-side separation of the flat top and the own checks that read the top
 are not given here. ``build/signoff/times.txt`` holds the steps of both
-``make signoff`` runs. The next step is to reroute the nets of the stopped
-pin's flip-flop in the ECO stage and route the top again from that stage.
+``make signoff`` runs. The next step is the top's final stages, views and
+sign-off run from that ECO database, and then one ``make signoff`` of the
+whole from a fresh clone.

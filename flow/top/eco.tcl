@@ -98,6 +98,27 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A flip-flop whose pin the router found without an access point in an
+# earlier try is listed in 5_4_eco_reroute.txt, and its nets are rerouted too.
+# The stopped pins kept their wires, and no new cell lay near them.
+if {[file exists $build/5_4_eco_reroute.txt]} {
+  set channel [open $build/5_4_eco_reroute.txt]
+  foreach name [split [string trim [read $channel]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: $name in 5_4_eco_reroute.txt not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+    puts "eco: nets of $name rerouted after a pin access stop"
+  }
+  close $channel
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

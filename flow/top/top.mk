@@ -118,8 +118,22 @@ $(TOP)/5_3_fill.odb $(TOP)/5_3_fill.spef &: $(TOP)/5_2_route.odb $(call top_stam
 	$(call top_stage,fill,5_3_fill)
 
 # timing and electrical repair on the routed top
+# When the router finds a pin without an access point (DRT-1231), the stage
+# is run again with that pin's flip-flop listed for rerouting, at most three
+# times in all.
 $(TOP)/5_4_eco.odb: $(TOP)/5_3_fill.odb $(TOP)/5_3_fill.spef $(TOP_VIEWS) $(call top_stamps,flow/top/eco.tcl $(TOP_TIMING))
-	$(call top_stage,eco,5_4_eco)
+	rm -f $(TOP)/5_4_eco_reroute.txt
+	for try in 1 2 3; do \
+		mkdir -p $(TOP)/logs; \
+		TOP_BUILD=$(TOP) TOP_SDC=$(TOP_SDC) SLICE_VIEWS=$(TOP_ABSTRACT) \
+			/usr/bin/time -f "5_4_eco %e s %M kB" -a -o $(TOP)/logs/times.txt \
+			openroad -no_init -threads 4 -exit flow/top/eco.tcl > $(TOP)/logs/5_4_eco.log 2>&1 && exit 0; \
+		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\)\/[^/]* does not have access point$$/\1/p' $(TOP)/logs/5_4_eco.log); \
+		[ -n "$$pin" ] || { tail -20 $(TOP)/logs/5_4_eco.log; exit 1; }; \
+		cp $(TOP)/logs/5_4_eco.log $(TOP)/logs/5_4_eco_try$$try.log; \
+		echo "$$pin" >> $(TOP)/5_4_eco_reroute.txt; \
+	done; \
+	exit 1
 
 # final database, netlist and parasitics
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_4_eco.odb \

@@ -134,9 +134,10 @@ applies:
 - The present RTL, with the reworked claims, has no signed-off top. Its
   release build from a fresh clone signed the slice off under `--release`,
   and the top failed: the tree's skew trim did not converge (port registers
-  79 ps late), which is mended, and then the ECO stage stopped twice on
-  DRT-1231 at `u_egress/stage_meta[14]/SI`, which is not
-  (`runs/signoff_07_release_claims.rst`). No build of this RTL has
+  79 ps late), and then the ECO stage stopped twice on DRT-1231 at
+  `u_egress/stage_meta[14]/SI`. Both are mended, and the ECO stage then
+  routed to 0 violations, but the top's final stages and sign-off run have
+  not been run on it (`runs/signoff_07_release_claims.rst`). No build of this RTL has
   run as one `make signoff`, and the figures of the Targets table, the
   integration notes and the grid document are those of the development
   build of the earlier RTL unless they name that run.
@@ -148,10 +149,10 @@ applies:
 - The top's ECO stage keeps new cells two sites clear of their neighbours at
   the sides only. After repair the router has stopped three times on a
   flip-flop's SI pin with no access point (DRT-1231), once in the
-  development build and twice on the present RTL. No new cell lay within
-  3 um of the stopped flip-flop, rerouting the nets of the cells above and
-  below did not mend it, and rerouting the flip-flop's own nets has not been
-  tried.
+  development build and twice on the present RTL, with no new cell near it.
+  The ECO rule now runs the stage again with that flip-flop's nets
+  rerouted. Run by hand with the pin listed, the stage routed to 0
+  violations, but the rule's retry has not run in a build.
 - The supply points of both `signoff/*.toml` files are printed by
   `scripts/slice_power_sources.tcl` and `scripts/top_power_sources.tcl` from
   the final databases and committed. Nothing checks that they match the
