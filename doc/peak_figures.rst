@@ -1,4 +1,4 @@
-.. written by scripts/peak_report.py from the sign-off reports of commit 0086752
+.. written by scripts/peak_report.py from the sign-off reports of commit 370d2c0
 
 .. list-table::
    :header-rows: 1
@@ -11,9 +11,9 @@
    * - throughput in the steady window before it
      - 1000 chunks per 1,000 cycles
    * - activity annotated, top
-     - 100 % (at least 95), of 35720 pins
+     - 100 % (at least 95), of 37511 pins
    * - activity annotated, slice
-     - 100 % (at least 95), of 132836 pins
+     - 100 % (at least 95), of 132287 pins
 
 .. list-table::
    :header-rows: 1
@@ -24,25 +24,25 @@
      - top level's own
      - qps_top with four slices
    * - register files
-     - 27.67
+     - 27.68
      - 27.69
-     - 138.38
+     - 138.41
    * - clock network
      - 5.12
-     - 2.84
-     - 23.32
+     - 3.29
+     - 23.76
    * - registers
-     - 8.95
-     - 3.07
-     - 38.85
+     - 8.97
+     - 3.08
+     - 38.97
    * - logic
-     - 9.78
-     - 5.30
-     - 44.44
+     - 9.68
+     - 5.44
+     - 44.16
    * - total
-     - 51.52
-     - 38.90
-     - 244.99
+     - 51.45
+     - 39.50
+     - 245.30
 
 .. list-table::
    :header-rows: 1
@@ -51,12 +51,12 @@
    * - Register files counted at
      - one slice
      - qps_top with four slices
-   * - their Liberty view (5.53 mW each)
-     - 51.52 mW
-     - 244.99 mW
+   * - their Liberty view (5.54 mW each)
+     - 51.45 mW
+     - 245.30 mW
    * - the specification's 3 mW each
-     - 38.85 mW
-     - 181.61 mW
+     - 38.77 mW
+     - 181.89 mW
 
 .. list-table::
    :header-rows: 1
@@ -70,13 +70,13 @@
      - limit 3%
    * - ``VDD``
      - 0.40% (2.80 mV)
-     - 1.32% (9.24 mV)
-     - 1.72%
-     - 2.15%
+     - 1.33% (9.31 mV)
+     - 1.73%
+     - 2.16%
      - met
    * - ``VSS``
      - 0.38% (2.63 mV)
-     - 1.45% (10.10 mV)
-     - 1.82%
-     - 2.28%
+     - 1.46% (10.20 mV)
+     - 1.83%
+     - 2.29%
      - met
