@@ -371,6 +371,22 @@ diagnosis and the fix of each run.
      - 0
      - not run
      - port registers -20.1 to +44.0 ps; the ECO stage stopped on DRT-1231 twice, then routed to 0 violations with the stopped flip-flop's nets rerouted
+   * - ``signoff_08_release``, slice
+     - final, ECO, ``signoff run --release``
+     - +2.2 ps
+     - 0
+     - +0.0 ps
+     - 0
+     - 0
+     - cells 6,376.8 um2, 56.5% (sign-off figure), SIGNOFF PASS
+   * - ``signoff_08_release``, top
+     - final, ECO, ``signoff run --release``
+     - +18.5 ps
+     - 0
+     - +19.8 ps
+     - 0
+     - 0
+     - cells 1,604.7 um2; the ECO stage stopped once on DRT-1231 and routed clean on its second run; SIGNOFF PASS
 
 The top runs up to ``top_07_route`` use an early abstract of the slice (views
 written from the placed slice), so their slack leaves out the slice's clock
