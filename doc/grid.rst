@@ -312,22 +312,22 @@ corner, 0.7 V.
      - ``meta_store`` register file
    * - top
      - ``VDD``
-     - 9.24 mV, 1.32%
-     - 1.65%
+     - 9.31 mV, 1.33%
+     - 1.66%
      - ``data_bank[1]`` queue register file (173.2, 214.1)
    * - top
      - ``VSS``
-     - 10.12 mV, 1.45%
-     - 1.81%
+     - 10.20 mV, 1.46%
+     - 1.82%
      - metadata queue register file, next to the notch (239.8, 213.7)
 
-Both levels meet their shares. In the top's run each slice draws the 51.5 mW
-of its own sign-off run on the same GDS, and each queue register file draws
-5.5 mW. The figures come from the whole sign-off runs of the development
-build of release 1.1 (``runs/signoff_06_development.rst``), fed at the
-points that ``scripts/slice_power_sources.tcl`` and
-``scripts/top_power_sources.tcl`` printed from that build's final
-databases.
+Both levels meet their shares. In the top's run each slice draws the
+51.45 mW of its own sign-off run on the same GDS, and each queue register
+file draws 5.5 mW. The figures come from the whole sign-off runs of the
+release build of 1.1 (``runs/signoff_08_release.rst``), fed at the points
+that ``scripts/slice_power_sources.tcl`` and
+``scripts/top_power_sources.tcl`` printed from the final databases of
+``runs/signoff_06_development.rst``, whose dies are those of this build.
 
 .. figure:: grid_ir_slice_vdd.png
 

@@ -7,9 +7,10 @@ files. It has one clock, one reset, two AXI4-Stream ports with their stall
 vectors, and 16 scan chains. Supply comes from the bump array of the chip onto
 the M9 mesh of the block. The eight blocks are identical, and everything below
 is given for one block in orientation R0, in um from the lower-left corner of
-its die. The figures come from the development build of release 1.1
-(``runs/signoff_06_development.rst``), which ``make signoff-record`` built,
-and from its sign-off runs, which end in SIGNOFF PASS at both levels.
+its die. The figures come from the release build of 1.1
+(``runs/signoff_08_release.rst``), which ``make signoff-record`` built from a
+fresh clone, and from its sign-off runs, which end in SIGNOFF PASS at both
+levels under ``--release``.
 
 
 Outline and orientation
@@ -20,7 +21,7 @@ PCIe controller (``flow/top/floorplan.tcl``). The block is built and signed
 off in R0 only, and another orientation carries the pins, straps and bump
 sites below with it.
 
-.. list-table:: Outline of qps_top (development build of release 1.1)
+.. list-table:: Outline of qps_top (release build of 1.1)
    :header-rows: 1
    :widths: 40 60
 
@@ -54,7 +55,7 @@ edge from 2 um beyond the inside corner. The ingress side faces the DMA
 engine, which abuts the vertical edge, and the egress side faces the result
 writer across the notch (``flow/top/pins.tcl``).
 
-.. list-table:: Signal pins (development build of release 1.1)
+.. list-table:: Signal pins (release build of 1.1)
    :header-rows: 1
    :widths: 26 22 52
 
@@ -157,18 +158,18 @@ chip. The array has an even number of columns and of rows. A placement
 mirrored about one axis therefore finds ``VSS`` at the lower-left site where
 R0 has ``VDD``, while R180 keeps the pattern.
 
-.. list-table:: Power and static drop on the peak workload (development build of release 1.1)
+.. list-table:: Power and static drop on the peak workload (release build of 1.1)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - power at TT, 0.7 V, slices included
-     - 245.0 mW (an estimate, see Estimates)
+     - 245.3 mW (an estimate, see Estimates)
    * - static drop on ``VDD``
-     - 9.24 mV, 1.32% (limit 1.8%)
+     - 9.31 mV, 1.33% (limit 1.8%)
    * - static drop on ``VSS``
-     - 10.12 mV, 1.45% (limit 1.8%)
+     - 10.2 mV, 1.46% (limit 1.8%)
 
 Sign-off feeds each net at fixed points on the M9 straps under its bump
 landings. These drops therefore leave out everything above the landing, such
@@ -187,7 +188,7 @@ of the chip selects ahead of the pin. The clock tree of the block reaches
 clocks each slice pin ahead of the top flip-flops by the insertion delay of
 the slice.
 
-.. list-table:: Clock insertion and spread (development build of release 1.1)
+.. list-table:: Clock insertion and spread (release build of 1.1)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -196,28 +197,28 @@ the slice.
      - TT
      - FF
    * - mean arrival at the top flip-flops
-     - 467.0 ps
-     - 352.2 ps
-     - 287.1 ps
+     - 494.0 ps
+     - 372.2 ps
+     - 302.7 ps
    * - top port registers about that mean
-     - -32.9 to +36.1 ps
-     - -24.0 to +35.4 ps
-     - -19.0 to +35.1 ps
+     - -21.3 to +30.1 ps
+     - -18.0 to +32.7 ps
+     - -17.8 to +34.6 ps
    * - slices' flip-flops about that mean
-     - -15.9 to +13.4 ps
-     - -11.0 to +12.6 ps
-     - -10.2 to +10.9 ps
+     - -27.3 to -12.1 ps
+     - -21.1 to -10.6 ps
+     - -17.8 to -8.5 ps
    * - slice insertion, ``clk`` pin to flip-flops
-     - 235.1 ps
-     - 177.8 ps
-     - 145.6 ps
+     - 237.3 ps
+     - 178.7 ps
+     - 145.7 ps
 
 The mean arrivals are the figures of sign-off, and the spreads come from the
 report of the flow on the routed top (``build/qps_top/6_final.rpt``). Taken
 over the port registers of both levels, which includes the ``dn_stall``
-register of slice 3 that ``wr_stall`` enters, the arrivals span 447.1 to 521.7
-ps at SS and 271.7 to 322.2 ps at FF (``scripts/targets.tcl``). The clock pin
-slew is 21.7 ps at TT.
+register of slice 3 that ``wr_stall`` enters, the arrivals span 477.1 to 524.1
+ps at SS and 286.8 to 337.2 ps at FF (``scripts/targets.tcl``). The clock pin
+slew is 21.5 ps at TT.
 
 The Liberty views of the top give ``clk`` a min_clock_tree_path and a
 max_clock_tree_path at each corner, for the rising and the falling edge. The
@@ -234,8 +235,8 @@ insertion of the slice view, which is measured with an ideal edge at the
 slice pin. The views of release 1.0 gave only the part
 of the latency up to a slice pin (175.4 and 189.9 ps at SS, rising), which
 ``runs/top_13_clock_latency.rst`` explains. In the views of this build the
-rising paths are 380.7 and 487.4 ps at SS and 240.5 and 314.3 ps at FF, at
-most 7.8 ps short of the flat run.
+rising paths are 388.1 and 496.9 ps at SS and 240.6 and 328.5 ps at FF, at
+most 5.3 ps short of the flat run.
 
 The port budgets below count from the mean arrival at the registers of the
 block. The clock tree of the chip must therefore balance ``clk`` as a sink
@@ -336,14 +337,14 @@ their segments and their results.
 
 ``scan_en`` is held constant in each timing mode, so the constraints do not
 time it. It reaches the SE pins of the scan flip-flops and the clock gates
-through a tree of 695 buffers and inverters in the block and its slices.
+through a tree of 700 buffers and inverters in the block and its slices.
 ``make scan-enable-delay`` measures its arrivals on the sign-off netlists and
 parasitics with the 5% on-chip variation of the functional constraints. They
 count from the input of the ``BUFx4_ASAP7_75t_R`` that drives the port, and
 the spare flip-flops, whose SE is tied low, are left out. The block is timed
 flat with its four slices, and the slice alone is given beside it.
 
-.. list-table:: Arrival of ``scan_en`` at the SE pins (development build of release 1.1)
+.. list-table:: Arrival of ``scan_en`` at the SE pins (release build of 1.1)
    :header-rows: 1
    :widths: 12 10 24 27 27
 
@@ -355,45 +356,45 @@ flat with its four slices, and the slice alone is given beside it.
    * - qps_top
      - SS
      - 38,860 flip-flops
-     - 104.8 to 2,729.6 ps
-     - 110.6 to 2,786.9 ps
+     - 109.8 to 2,601.4 ps
+     - 115.3 to 2,672.6 ps
    * - qps_top
      - SS
      - 704 clock gates
-     - 291.6 to 2,348.5 ps
-     - 305.2 to 2,392.6 ps
+     - 275.7 to 2,129.7 ps
+     - 285.5 to 2,183.1 ps
    * - qps_top
      - FF
      - 38,860 flip-flops
-     - 68.4 to 1,836.5 ps
-     - 69.2 to 1,961.1 ps
+     - 70.3 to 1,755.8 ps
+     - 71.2 to 1,875.4 ps
    * - qps_top
      - FF
      - 704 clock gates
-     - 183.7 to 1,592.2 ps
-     - 188.9 to 1,701.3 ps
+     - 168.2 to 1,424.7 ps
+     - 172.5 to 1,519.2 ps
    * - qps_slice
      - SS
      - 9,307 flip-flops
-     - 47.3 to 1,604.9 ps
-     - 51.2 to 1,641.5 ps
+     - 44.6 to 1,608.7 ps
+     - 48.9 to 1,642.8 ps
    * - qps_slice
      - SS
      - 176 clock gates
-     - 202.1 to 1,223.9 ps
-     - 209.0 to 1,247.2 ps
+     - 186.0 to 1,137.0 ps
+     - 191.7 to 1,153.3 ps
    * - qps_slice
      - FF
      - 9,307 flip-flops
-     - 24.4 to 1,065.4 ps
-     - 24.6 to 1,133.5 ps
+     - 22.8 to 1,076.3 ps
+     - 23.2 to 1,146.6 ps
    * - qps_slice
      - FF
      - 176 clock gates
-     - 131.0 to 821.1 ps
-     - 133.9 to 873.7 ps
+     - 118.9 to 745.2 ps
+     - 121.7 to 790.4 ps
 
-The tester or the test controller of the chip must leave at least 2,786.9 ps,
+The tester or the test controller of the chip must leave at least 2,672.6 ps,
 the latest arrival at SS, between an edge of ``scan_en`` and the next shift
 or capture edge of ``clk``. This includes the fall of ``scan_en`` ahead of
 each capture edge (*Jongsong-QPS test*, section Protocol).
@@ -409,7 +410,7 @@ arrival less the earliest SE arrival (``hold_side.tsv``), and the chip must
 keep the larger of the two corners, plus the hold time of the flip-flop.
 The chip's wiring up to the ``scan_en`` pin adds to it.
 
-.. list-table:: Least separation on the hold side
+.. list-table:: Least separation on the hold side (release build of 1.1)
    :header-rows: 1
    :widths: 16 10 24 24 26
 
@@ -418,6 +419,16 @@ The chip's wiring up to the ``scan_en`` pin adds to it.
      - Latest ``clk`` at a register
      - Earliest ``scan_en`` at an SE pin
      - Separation
+   * - qps_top
+     - SS
+     - 558.9 ps
+     - 109.8 ps
+     - 449.1 ps
+   * - qps_top
+     - FF
+     - 359.4 ps
+     - 70.3 ps
+     - 289.1 ps
    * - qps_slice
      - SS
      - 314.8 ps
@@ -429,10 +440,13 @@ The chip's wiring up to the ``scan_en`` pin adds to it.
      - 22.8 ps
      - 164.0 ps
 
-These are the slice alone as laid out for the present RTL
-(``runs/signoff_07_release_claims.rst``), where the SS figure binds. The
-flat top has not been measured on one basis yet, so its figure, which the
-chip needs, is open.
+For the block, timed flat with its slices, the SS figure binds. A change of
+``scan_en`` must therefore come at least 449.1 ps after the edge of ``clk``
+at the pin, plus the hold time of the flip-flop, so that no register sees it
+before that edge. The latest clock and the earliest SE pin are both in the
+ingress (``u_ingress/port_data[246]`` and ``[193]``). The slice rows count
+from the slice's own ``clk`` and ``scan_en`` pins and do not apply at the
+block.
 
 
 Hand-off views
@@ -486,10 +500,10 @@ estimate.
 
 Its power is counted at its Liberty figure of 5.5 mW for each macro on the
 peak workload, against the 3 mW that the specification takes. The 25 register
-files account for about 138 mW of the 245.0 mW of the block, and the power and
+files account for about 138 mW of the 245.3 mW of the block, and the power and
 both static drops are estimates.
 
 Sign-off of the top times the slices by their Liberty views. Flat timing of
 both levels together, from their netlists and parasitics, meets every check
-in both modes at SS and FF. Its least margin is +5.5 ps of hold at FF
+in both modes at SS and FF. Its least margin is +4.4 ps of hold at FF
 (*Jongsong-QPS test*, section Shift-mode timing).

@@ -5,10 +5,9 @@ Jongsong-QPS is built for full scan. Every flip-flop of both levels is a mux-D
 scan flip-flop, and the flow stitches them into 8 chains in each ``qps_slice``
 and 16 chains in ``qps_top``, where each chain runs through two slices and
 ends in a segment of top flip-flops. The chains shift on ``clk`` while
-``scan_en`` is high. The figures below come from the development build of
-release 1.1 (``runs/signoff_06_development.rst``), in which ``make
-signoff-record`` built both levels and ran the checks on their final
-databases.
+``scan_en`` is high. The figures below come from the release build of 1.1
+(``runs/signoff_08_release.rst``), in which ``make signoff-record`` built both
+levels and ran the checks on their final databases.
 
 
 Scan architecture
@@ -39,7 +38,7 @@ clock gates.
 in each timing mode (case analysis 0 in the functional mode and 1 in shift
 mode), and its delay is therefore timed in neither.
 
-.. list-table:: Scan cells in the final databases (development build)
+.. list-table:: Scan cells in the final databases (release build)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -56,9 +55,9 @@ mode), and its delay is therefore timed in neither.
      - 16
      - 16
    * - ``scan_en`` buffers
-     - 164
-     - 39
-     - 695
+     - 165
+     - 40
+     - 700
    * - clock gates (``SE`` on ``scan_en``)
      - 176
      - 0
@@ -86,7 +85,7 @@ um wide, up one column and down the next, from ``scan_in[k]`` on the left (up)
 edge to ``scan_out[k]`` on the right (down) edge. Both pins are on M4 at the
 same height, among the stream pins.
 
-.. list-table:: Slice chains (development build)
+.. list-table:: Slice chains (release build)
    :header-rows: 1
    :widths: 10 16 30 16 14 14
 
@@ -104,43 +103,43 @@ same height, among the stream pins.
      - pass
    * - 1
      - ``scan_in[1]``
-     - 30.8 to 47.3
+     - 31.1 to 47.3
      - ``scan_out[1]``
      - 1,163
      - pass
    * - 2
      - ``scan_in[2]``
-     - 46.4 to 61.6
+     - 46.7 to 61.3
      - ``scan_out[2]``
      - 1,164
      - pass
    * - 3
      - ``scan_in[3]``
-     - 61.3 to 73.4
+     - 60.5 to 73.4
      - ``scan_out[3]``
      - 1,163
      - pass
    * - 4
      - ``scan_in[4]``
-     - 72.9 to 85.3
+     - 72.4 to 84.8
      - ``scan_out[4]``
      - 1,163
      - pass
    * - 5
      - ``scan_in[5]``
-     - 84.5 to 95.0
+     - 84.2 to 95.0
      - ``scan_out[5]``
      - 1,164
      - pass
    * - 6
      - ``scan_in[6]``
-     - 94.5 to 105.3
+     - 94.2 to 105.6
      - ``scan_out[6]``
      - 1,163
      - pass
    * - 7
      - ``scan_in[7]``
-     - 104.8 to 118.3
+     - 105.0 to 118.3
      - ``scan_out[7]``
      - 1,164
      - pass
@@ -162,11 +161,11 @@ that a hop between leaves goes to an earlier clock (``flow/top/cts.tcl``).
 The flip-flops of one leaf keep their order from the strips.
 
 Both stages of the reset synchronizer are on the top segment of chain 0, and
-the second stage follows the first directly (the 113th and 114th of its 164
+the second stage follows the first directly (the 68th and 69th of its 164
 flip-flops). No chain therefore ends on the first stage, and the first stage
 feeds no other flip-flop.
 
-.. list-table:: Top chains (development build)
+.. list-table:: Top chains (release build)
    :header-rows: 1
    :widths: 7 11 22 30 11 11 8
 
@@ -341,57 +340,57 @@ netlists and parasitics instead of their Liberty views.
      - Setup to ``scan_out``
      - Hold
      - Hold to ``scan_out``
-   * - slice, development build
+   * - slice, release build
      - SS
      - +9.002 ns
-     - +9.132 ns
-     - +9.8 ps
-     - +90.8 ps
-   * - slice, development build
+     - +9.153 ns
+     - +12.9 ps
+     - +89.2 ps
+   * - slice, release build
      - FF
-     - +9.203 ns
-     - +9.243 ns
-     - +1.2 ps
-     - +44.6 ps
-   * - top, development build
+     - +9.216 ns
+     - +9.259 ns
+     - +0.009 ps
+     - +45.5 ps
+   * - top, release build
      - SS
-     - +0.804 ns
-     - +4.554 ns
-     - +28.4 ps
-     - +119.7 ps
-   * - top, development build
+     - +0.867 ns
+     - +4.572 ns
+     - +42.7 ps
+     - +113.9 ps
+   * - top, release build
      - FF
-     - +0.876 ns
-     - +4.717 ns
-     - +19.5 ps
-     - +60.8 ps
-   * - flat, development build
+     - +0.919 ns
+     - +4.729 ns
+     - +19.8 ps
+     - +55.1 ps
+   * - flat, release build
      - SS
-     - +0.804 ns
+     - +0.867 ns
      -
-     - +28.2 ps
+     - +29.3 ps
      -
-   * - flat, development build
+   * - flat, release build
      - FF
-     - +0.876 ns
+     - +0.919 ns
      -
-     - +5.5 ps
+     - +4.4 ps
      -
 
 The top's worst setup in shift mode lies on the ``rst_n`` input, which the
 constraints bound to 1 ns in both modes. Its worst path on the shift clock
-ends at ``scan_out[0]`` at SS. Hold does not depend on the period, and the
-hold figures of each level are the same as in the functional mode. The worst
-hold paths are the following:
+ends at ``scan_out[1]`` at SS. Hold does not depend on the period, and the
+hold figures of each level's sign-off run are the same as in the functional
+mode. The worst hold paths are the following:
 
-* slice at FF: ``up_meta[7]`` into its input register, a functional path;
-* top at FF: from ``u_dispatcher/up_data[195]`` into the ``SI`` pin of
-  ``u_dispatcher/up_data[194]``, a hop of a scan chain;
-* flat at FF: into ``wdata_in[6]`` of the second stall buffer register file
-  (``stall_buffer/data_store[1].store``) inside a slice.
+* slice at FF: ``up_data[88]`` into its input register, a functional path;
+* top at FF: from ``u_dispatcher/up_data[193]`` into the ``SI`` pin of
+  ``u_dispatcher/up_data[159]``, a hop of a scan chain;
+* flat at FF: into ``wdata_in[4]`` of the fourth stall buffer register file
+  (``stall_buffer/data_store[3].store``) inside a slice.
 
 In the functional mode the flat timing meets every check as well, with hold
-at +5.5 ps at FF on the same register file inputs
+at +4.4 ps at FF on the same register file inputs
 (``build/checks/flat_timing/func.log``).
 
 
@@ -414,7 +413,7 @@ a slice's scan output, or reach a scan input or a scan output in the same way.
 The cell models have no delays except 10 ps on flip-flop outputs, and the
 simulation therefore checks connection and order, not timing.
 
-.. list-table:: Shift simulation on the final databases (development build)
+.. list-table:: Shift simulation on the final databases (release build)
    :header-rows: 1
    :widths: 24 20 28 28
 
@@ -537,7 +536,7 @@ Results
 ~~~~~~~
 
 The slice was run on its final netlist (``6_final.v``) by ``make
-atpg-slice``, and the engine took 205 s at four threads. The netlists of the
+atpg-slice``, and the engine took 243 s at four threads. The netlists of the
 globally routed and stitched databases were not run in this build.
 
 .. list-table:: Stuck-at results, ``qps_slice``
@@ -547,39 +546,39 @@ globally routed and stitched databases were not run in this build.
    * - Figure
      - Final netlist
    * - Faults (cell pins and ports, uncollapsed)
-     - 265,954
+     - 264,856
    * - Detected by patterns (DT)
-     - 175,871
+     - 175,501
    * - Detected by the chain test (DI)
-     - 78,408
+     - 78,130
    * - Unused (UU)
      - 0
    * - Tied (TI)
      - 6
    * - Blocked (BL)
-     - 1,720
+     - 1,660
    * - Redundant (RE)
-     - 1,220
+     - 1,176
    * - Spare (SP)
-     - 3,852
+     - 3,848
    * - ATPG-untestable (AU)
-     - 4,877
+     - 4,535
    * - Undetected (UD)
      - 0
    * - Fault coverage
-     - 95.61 %
+     - 95.76 %
    * - Fault coverage without SP
-     - 97.02 %
+     - 97.17 %
    * - Test coverage
-     - 98.12 %
+     - 98.24 %
    * - Test coverage with SP counted
-     - 96.68 %
+     - 96.80 %
    * - Test coverage without DI
-     - 97.30 %
+     - 97.48 %
    * - Patterns
-     - 6,501
+     - 6,577
    * - Test time at 100 MHz (1,165 cycles a pattern)
-     - 75.7 ms
+     - 76.6 ms
 
 Every fault that the solver was given was either detected, proven redundant
 or found to need a register file output, so no fault is left undetected for
@@ -602,22 +601,23 @@ are the following.
      - Cause
      - Change that would recover them
    * - AU
-     - 4,877
+     - 4,535
      - Observable only through the read data of the five stall buffer
-       register files, which is unknown in the capture cycle (4,873 in
-       ``stall_buffer``, 4 on a repair buffer on those nets)
+       register files, which is unknown in the capture cycle (4,534 in
+       ``stall_buffer``, 1 on a copy of a ``stall_buffer`` gate that timing
+       repair added)
      - A test-mode bypass that sends each register file's write data to its
        read data, or a scan register on the read data
    * - BL
-     - 1,720
+     - 1,660
      - Drive only register file inputs: write data, addresses, enables and
        the register files' clock buffers
      - Observation flip-flops on the register file inputs, which the same
        bypass provides
    * - RE
-     - 1,220
-     - Redundant logic, mostly in the sort network (915 in ``sorter``, 124
-       in ``stall_buffer``, 86 in ``filter``, 83 in ``aggregator``)
+     - 1,176
+     - Redundant logic, mostly in the sort network (915 in ``sorter``, 86
+       in ``filter``, 83 in ``aggregator``, 82 in ``stall_buffer``)
      - None. No pattern detects them
    * - TI
      - 6
@@ -625,9 +625,9 @@ are the following.
        unused write data bits of the metadata store, tied low
      - None
    * - SP
-     - 3,852
-     - Pins of the 624 spare cells (3,840) and of the 3 clock buffers that
-       drive only spare flip-flops (12)
+     - 3,848
+     - Pins of the 624 spare cells (3,840) and of the 2 clock buffers that
+       drive only spare flip-flops (8)
      - None. A spare cell is modelled as logic once an ECO uses it
 
 Top
@@ -646,44 +646,45 @@ traced through the black boxes have the lengths of the chain table, 2,366 to
    * - Figure
      - Final netlist
    * - Faults (cell pins and ports, uncollapsed)
-     - 66,138
+     - 69,720
    * - Detected by patterns (DT)
-     - 35,089
+     - 35,813
    * - Detected by the chain test (DI)
-     - 18,893
+     - 20,283
    * - Unused (UU), tied (TI), blocked (BL), redundant (RE)
-     - 34, 396, 7,888, 52
+     - 34, 396, 8,550, 116
    * - Spare (SP)
      - 1,520
    * - ATPG-untestable (AU)
-     - 2,266
+     - 3,008
    * - Undetected (UD)
      - 0
    * - Fault coverage
-     - 81.62 %
+     - 80.46 %
    * - Fault coverage without SP
-     - 83.54 %
+     - 82.25 %
    * - Test coverage
-     - 95.97 %
+     - 94.91 %
    * - Test coverage with SP counted
-     - 93.45 %
+     - 92.53 %
    * - Test coverage without DI
-     - 93.93 %
+     - 92.25 %
    * - Patterns
-     - 555
+     - 570
    * - Test time at 100 MHz (2,493 cycles a pattern)
-     - 13.8 ms
+     - 14.2 ms
 
-The fault coverage is low because the slices are black boxes. Of the 7,888
-blocked faults, 5,124 drive only register file inputs (3,536 in the ingress,
-1,564 in the ingress queue) and 2,764 drive only slice inputs. Of the 2,266
-untestable ones, 1,218 need a slice output and 1,039 a register file output,
-most of them in the dispatcher (1,097) and the egress (875). Run flat, with
-the slices' own test models in place of the boxes, the faults on slice
-inputs and outputs would be observed and controlled through the slices'
-chains. The register files' shadow needs the bypass that the slice table
-names. The 396 tied faults sit on tie cells, 352 of them in the ingress
-queue, 36 in the ingress and 8 at the top level.
+The fault coverage is low because the slices are black boxes. Of the 8,550
+blocked faults, 5,784 drive only register file inputs (3,808 in the ingress,
+1,952 in the ingress queue) and 2,766 drive only slice inputs. Of the 3,008
+untestable ones, 1,947 need a slice output and 1,046 a register file output.
+Most of them are in the dispatcher (1,110), on hold buffers outside the
+modules (1,012) and in the egress (880). Run flat, with the slices' own test
+models in place of the boxes, the faults on slice inputs and outputs would be
+observed and controlled through the slices' chains. The register files' shadow
+needs the bypass that the slice table names. The 396 tied faults sit on tie
+cells, 352 of them in the ingress queue, 36 in the ingress and 8 at the top
+level.
 
 Pattern simulation
 ~~~~~~~~~~~~~~~~~~
@@ -705,11 +706,11 @@ same simulation to fail at exactly that bit.
      - Result
    * - ``6_final``
      - make atpg-slice
-     - 4 patterns: 151,248 scan-out bits and 1,188 output bits as expected
+     - 4 patterns: 151,760 scan-out bits and 1,188 output bits as expected
    * - ``6_final``, one bit inverted
      - make atpg-slice
-     - stops at its first mismatch, at cycle 1,325 on chain 0 (pattern 0,
-       unload cycle 161), which is the inverted bit
+     - stops at its first mismatch, at cycle 1,307 on chain 1 (pattern 0,
+       unload cycle 143), which is the inverted bit
 
 ``make atpg-top-sim`` was not run in this build, so the top's patterns have
 not been simulated on its final netlist.
@@ -719,7 +720,7 @@ What is not covered
 
 The figures are for stuck-at faults in one capture cycle. Transition faults
 and the register files' own cells are not tested, and the DI class rests on
-the chain test rather than a simulation of it. None of the top's 555 patterns
+the chain test rather than a simulation of it. None of the top's 570 patterns
 was simulated, and no run has joined the top's and the slices' results into
 one coverage of the whole block.
 
@@ -732,11 +733,8 @@ and 20 more in its control logic, and a mutant counts as caught when one of the
 twelve bench runs fails or hangs on it. The slice is tested through the top
 bench, as ``dut.u_slice0`` to ``dut.u_slice3``. The limits of both levels ask
 for 85% of the first draw and 70% of the second. The figures below come from
-the draw of seed 1, the default, with every run of the unmutated design
-passing. The slice's come from its sign-off run in
-``runs/signoff_07_release_claims.rst``. The top's come from a run of the
-function checks alone on the same RTL, whose bench did not yet have
-``released_streams`` in its stall run.
+the draw of seed 1, the default, in the sign-off run of each level in the
+release build, with every run of the unmutated design passing.
 
 .. list-table:: Mutants caught, seed 1
    :header-rows: 1

@@ -11,8 +11,8 @@ with 25 two-port 128 x 64 register-file macros in all.
 
 ![qps_top: four slices, the queue register files and the pin groups on the notch](runs/pictures/qps_top.png)
 
-The picture shows the routed `qps_top` of the development build of
-`runs/signoff_06_development.rst`, drawn by `scripts/layout_picture.py`
+The picture shows the routed `qps_top` of the release build of 1.1
+(`runs/signoff_08_release.rst`), drawn by `scripts/layout_picture.py`
 (`make pictures`), which leaves out wires and straps. The slices are blue,
 the queue register files orange, the standard cells grey and the signal pins
 red.
@@ -23,7 +23,7 @@ red.
 |---|---|---|---|
 | 1.0 | `e3fafcd` | clean `make signoff` (`runs/signoff_01_clean.rst`) | SIGNOFF PASS at both levels |
 | 1.0.1 | `9afa5ac` | `make signoff` from a fresh clone, 2 h 21 min (`runs/signoff_04_release.rst`) | SIGNOFF PASS at both levels under `--release` |
-| 1.1 | not yet released | development build, `make signoff-record` (`runs/signoff_06_development.rst`), before the claims were reworked; release build of the present RTL (`runs/signoff_07_release_claims.rst`), whose top stopped in its ECO stage | development build: SIGNOFF PASS at both levels with `--record`; present RTL: slice SIGNOFF PASS under `--release`, top not signed off |
+| 1.1 | `370d2c0` | `make signoff-record` from a fresh clone, then `signoff run --release` of both levels (`runs/signoff_08_release.rst`) | SIGNOFF PASS at both levels under `--release` |
 
 Release 1.0.1 gives the top's Liberty views the whole clock latency to the
 registers, the slices' own insertion included (`doc/integration.rst`,
@@ -31,8 +31,7 @@ Clock), adds the stuck-at ATPG of both levels (`doc/test.rst`, Fault
 coverage) and times every step of `make signoff`.
 
 Release 1.1 adds the following to 1.0.1. Its figures are those of the
-development build unless they name another run, and no `make signoff` from a
-fresh clone has yet run through on it.
+release build (`runs/signoff_08_release.rst`) unless they name another run.
 
 - Spare cells on both levels (`doc/plan.rst`, Spare cells): clusters of 12
   low-Vt spares (NAND2, NOR2, inverters, a buffer, AOI21, OAI21, AOI22, XOR2
@@ -60,29 +59,34 @@ fresh clone has yet run through on it.
   store bound is 2 + 14 = 16 chunks, and the bench measures at most 15 in
   slice 0 and 14 in the other slices.
 - The arrival of `scan_en` at every SE pin, measured at SS and FF on both
-  levels (`doc/integration.rst`, Scan; `make scan-enable-delay`).
+  levels, and the least time between an edge of `clk` and a change of
+  `scan_en` on the hold side, on one basis (`doc/integration.rst`, Scan;
+  `make scan-enable-delay`).
 - The slice's ECO stage mends a hold miss at an input port's flip-flop that
   no slower data cell can mend with the next faster flavor of its capture
-  leaf buffer, and the top's ECO stage keeps two free sites beside every
-  cell that its repair places.
+  leaf buffer. The top's ECO stage keeps two free sites beside every cell
+  that its repair places, and when the router stops on a pin without an
+  access point (DRT-1231), the stage runs again with that flip-flop's nets
+  rerouted, up to three times.
 
 The bench cases of the flow control each fail on an earlier RTL.
 `wr_stall_periodic` (`make stall-periodic-bench`) stalls stream 2 one cycle
 in every P for P = 4 to 24 while the other seven streams fill the chain.
 Stream 2 sends 665 to 803 chunks in each 6,000-cycle window, with a longest
 wait of 24 to 69 cycles (`build/signoff/logs/stall-periodic-bench.log` of
-`runs/signoff_07_release_claims.rst`), where the RTL of `a199ef5` sent none
+`runs/signoff_08_release.rst`), where the RTL of `a199ef5` sent none
 for P = 4 to 13 and 15.
 `released_streams` stalls streams 2 to 5 one cycle in four, each in its own
 phase, and releases streams 0, 1, 6 and 7 after 1,000 cycles held, then
 repeats the case with three random sets of stalled streams and phases.
 Every stream must send at least a sixteenth of each window and wait at most
-128 cycles. Streams 0, 1, 6 and 7 send 744 to 745 chunks in the 6,000
-cycles after their release, with a longest wait of 57 cycles, where the RTL
-of `dd99eda` let streams 0, 1 and 6 send 1 to 8 chunks with waits of 5,905
-to 5,955 cycles. `make released-streams-bench` runs the case with 16 random
-sets and 16 moving patterns of four to seven streams stalled one cycle in
-every 4, 5, 7 or 4. `stall_release` checks that the first chunk of a stream
+128 cycles. In the sign-off bench, streams 0, 1, 6 and 7 send 743 to 746
+chunks in the 6,000 cycles after their release, with a longest wait of 61
+cycles, where the RTL of `dd99eda` let streams 0, 1 and 6 send 1 to 8
+chunks with waits of 5,905 to 5,955 cycles. `make released-streams-bench`
+runs the case with 16 random sets and 16 moving patterns of four to seven
+streams stalled one cycle in every 4, 5, 7 or 4. There a released stream
+waits at most 58 cycles and a stalled one at most 87. `stall_release` checks that the first chunk of a stream
 leaves `m_axis` 54 cycles after the writer releases it, and `store_bound`
 and `fair_writer` the store bound and the wait under a fair writer. The
 lead-cycle checker asserts the 15-cycle bound of the stores
@@ -93,34 +97,31 @@ claims are needed.
 
 ## Targets and results
 
-Figures are those of the development build of release 1.1
-(`runs/signoff_06_development.rst`) unless a row names another run. That
-build predates the reworked claims. The slice of the present RTL was laid
-out and signed off under `--release` in `runs/signoff_07_release_claims.rst`
-(setup +2.2 ps at SS, hold +0.009 ps at FF, 6,376.8 um2, 51.45 mW), and its
-top has not been signed off.
+Figures are those of the release build of 1.1
+(`runs/signoff_08_release.rst`) and its sign-off runs under `--release`
+unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, functional | 1.0 GHz at SS, 30 ps setup and 8 ps hold uncertainty, 5% OCV | slice: setup +1.6 ps, hold +1.2 ps; top: setup +29.4 ps, hold +19.5 ps; flat across both levels: setup +2.5 ps, hold +5.5 ps; port registers of both levels within 42.8 ps of their mean at SS (limit 50 ps) | `signoff run` of each level; `scripts/flat_timing.tcl`; `scripts/targets.tcl` |
-| Clock, shift | 100 MHz | slice: setup +9.0 ns, hold +1.2 ps; top: setup +0.80 ns, hold +19.5 ps; flat hold +5.5 ps | `signoff run` of each level; flat timing |
+| Clock, functional | 1.0 GHz at SS, 30 ps setup and 8 ps hold uncertainty, 5% OCV | slice: setup +2.2 ps, hold +0.009 ps; top: setup +18.5 ps, hold +19.8 ps; flat across both levels: setup +2.2 ps, hold +4.4 ps; port registers of both levels within 29.7 ps of their mean at SS and 30.3 ps at FF (limit 50 ps) | `signoff run` of each level; `scripts/flat_timing.tcl`; `scripts/targets.tcl` |
+| Clock, shift | 100 MHz | slice: setup +9.0 ns, hold +0.009 ps; top: setup +0.87 ns, hold +19.8 ps; flat hold +4.4 ps | `signoff run` of each level; flat timing |
 | Throughput | one chunk per cycle (`bench_chunks_per_kcycle` at least 1000) | 1000 chunks per 1000 cycles over a 2000-cycle window, all eight streams sorting | bench `+test=workload` under `signoff` |
-| Flow control | a stream moves whenever its writer lets a chunk pass under the stall rule | stream 2 stalled one cycle in every P (P = 4 to 24): 665 to 803 chunks in each 6,000-cycle window, longest wait 24 to 69 cycles; streams 2 to 5 stalled one cycle in four in four phases: streams 0, 1, 6 and 7 send 744 to 745 chunks in 6,000 cycles, longest wait 57 cycles; eligible and ready streams move within 15 cycles in every RTL bench run; first chunk 54 cycles after release | `make stall-periodic-bench`; bench `released_streams`; `make lead-cycle-bench`; bench `stall_release` (RTL of `runs/signoff_07_release_claims.rst`) |
-| Size | 24,000 cells per slice and 17,000 in the top (estimates), 25 macros | slice 29,996 cells at synthesis, top 5,876, within the ceilings of 48,000 and 34,000; 25 macros | `signoff` size check; `doc/plan.rst` (Targets) |
+| Flow control | a stream moves whenever its writer lets a chunk pass under the stall rule | stream 2 stalled one cycle in every P (P = 4 to 24): 665 to 803 chunks in each 6,000-cycle window, longest wait 24 to 69 cycles; streams 2 to 5 stalled one cycle in four in four phases: streams 0, 1, 6 and 7 send 743 to 746 chunks in 6,000 cycles, longest wait 61 cycles; eligible and ready streams move within 15 cycles in every RTL bench run; first chunk 54 cycles after release | `make stall-periodic-bench`; bench `released_streams`; `make lead-cycle-bench`; bench `stall_release` |
+| Size | 24,000 cells per slice and 17,000 in the top (estimates), 25 macros | slice 30,048 cells at synthesis, top 5,928, within the ceilings of 48,000 and 34,000; 25 macros | `signoff` size check; `doc/plan.rst` (Targets) |
 | Outline | slice at most 15,300 um2, top at most 118,700 um2 of bounding box | slice 123.012 x 120.960 um, 14,880 um2; top 416.640 x 277.760 um with a 166.656 x 124.992 um notch, 115,727 um2 | `signoff` goals check |
-| Utilization | slices 54%; top channels at most 12 um | slice 56.7% routed, inside the 54% +/- 4 that `scripts/targets.tcl` holds it to; channels at most 11.95 um | `scripts/targets.tcl` |
-| Vt | SLVT at most 32% of cells | slice 20.2%, top 12.2%, 19.6% of all 152,275 cells | `scripts/targets.tcl` |
-| IR drop | at most 3% per rail at 1.25 times peak, shared 0.6% (slice) and 1.8% (top) at peak | slice VDD 0.40%, VSS 0.38%; top VDD 1.32%, VSS 1.45%; summed at 1.25 x peak VDD 2.15%, VSS 2.28% | `signoff` ir check; `doc/grid.rst` (Peak workload) |
-| Power | (no limit) | 245.0 mW for `qps_top` on the peak workload, 51.5 mW a slice, register files at their Liberty figure | `signoff` power check; `doc/grid.rst` |
+| Utilization | slices 54%; top channels at most 12 um | slice 56.5% routed, inside the 54% +/- 4 that `scripts/targets.tcl` holds it to; channels at most 11.95 um | `scripts/targets.tcl` |
+| Vt | SLVT at most 32% of cells | slice 20.4%, top 11.7%, 19.7% of all 152,005 cells | `scripts/targets.tcl` |
+| IR drop | at most 3% per rail at 1.25 times peak, shared 0.6% (slice) and 1.8% (top) at peak | slice VDD 0.40%, VSS 0.38%; top VDD 1.33%, VSS 1.46%; summed at 1.25 x peak VDD 2.16%, VSS 2.29% | `signoff` ir check; `doc/grid.rst` (Peak workload) |
+| Power | (no limit) | 245.3 mW for `qps_top` on the peak workload, 51.45 mW a slice, register files at their Liberty figure | `signoff` power check; `doc/grid.rst` |
 | Stall | sender stopped within 4 cycles on every hop | assertions at every slice port and the `m_axis` check hold in every bench run | bench under `signoff` |
-| Lead cycle | stream decode, stall lookup and empty-chunk test in the cycle that metadata leads data | checked on every transfer of every bench run in each slice (`make lead-cycle-bench`), each check fails on a one-cycle-late copy (`make lead-cycle-case`); worst setup into the result registers at SS: free test +512.3 ps, stream decode +743.6 ps, stall lookup +398.2 ps | `doc/plan.rst` (Lead cycle); `scripts/lead_cycle.tcl` |
-| Scan | full scan, 8 chains a slice, 16 top chains of at most 3,000 | 8 slice chains of 1,163 to 1,164, 16 top chains of 2,366 to 2,492; every one of the 38,860 flip-flops shifts; `scan_en` reaches every SE pin of the flat top 104.8 to 2,786.9 ps after its pin at SS and 68.4 to 1,961.1 ps at FF | `scripts/scan_shift`; `make scan-enable-delay`; `doc/test.rst`; `doc/integration.rst` (Scan) |
-| Verification | bench, coverage, mutants | 15 of 15 bench items pass at each level, 100% lines and branches, 30 of 30 and 19 of 20 mutants (top), 28 of 30 and 20 of 20 (slice), gate-level 24 of 24 | `signoff` |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF PASS, each with `--record` | `signoff run` of each level |
+| Lead cycle | stream decode, stall lookup and empty-chunk test in the cycle that metadata leads data | checked on every transfer of every bench run in each slice (`make lead-cycle-bench`), each check fails on a one-cycle-late copy (`make lead-cycle-case`); worst setup into the result registers at SS: free test +541.6 ps, stream decode +740.7 ps, stall lookup +395.6 ps | `doc/plan.rst` (Lead cycle); `scripts/lead_cycle.tcl` |
+| Scan | full scan, 8 chains a slice, 16 top chains of at most 3,000 | 8 slice chains of 1,163 to 1,164, 16 top chains of 2,366 to 2,492; every one of the 38,860 flip-flops shifts; `scan_en` reaches every SE pin of the flat top 109.8 to 2,672.6 ps after its pin at SS and 70.3 to 1,875.4 ps at FF, and must change at least 449.1 ps after an edge of `clk` at the pin | `scripts/scan_shift`; `make scan-enable-delay`; `doc/test.rst`; `doc/integration.rst` (Scan) |
+| Verification | bench, coverage, mutants | 15 of 15 bench items pass at each level, 100% lines and branches, 30 of 30 and 19 of 20 mutants (top), 29 of 30 and 20 of 20 (slice), gate-level 24 of 24 | `signoff` |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF PASS, each under `--release` | `signoff run` of each level |
 
 The project's own checks on that build: four-state reset check 11 of 11,
 scan shift 30 of 30, targets 17 of 17, flat timing 18 of 18, spares 46 of
-46, lead-cycle slack 4 of 4, `scan_en` arrival 50 of 50, the hand-off view
+46, lead-cycle slack 4 of 4, `scan_en` arrival 62 of 62, the hand-off view
 check and the timing model check. Each check's bad case under `tests/cases/`
 still fails it. The register file has a typical-only Liberty view and is
 counted at its Liberty power (5.5 mW, above the specification's 3 mW), so the
@@ -131,28 +132,22 @@ timing and power figures that rest on it are estimates, and the views say so.
 None stands in `signoff/pending`. Known limits, each written down where it
 applies:
 
-- The present RTL, with the reworked claims, has no signed-off top. Its
-  release build from a fresh clone signed the slice off under `--release`,
-  and the top failed: the tree's skew trim did not converge (port registers
-  79 ps late), and then the ECO stage stopped twice on DRT-1231 at
-  `u_egress/stage_meta[14]/SI`. Both are mended, and the ECO stage then
-  routed to 0 violations, but the top's final stages and sign-off run have
-  not been run on it (`runs/signoff_07_release_claims.rst`). No build of this RTL has
-  run as one `make signoff`, and the figures of the Targets table, the
-  integration notes and the grid document are those of the development
-  build of the earlier RTL unless they name that run.
-- The hold-side separation of `scan_en` for the flat top, which the chip
-  needs, has not been measured on one basis. The slice alone needs 270.2 ps
-  at SS (`doc/integration.rst`, Scan).
+- Release 1.1 was built with `make signoff-record`, since the top's
+  figures had moved, and its two `--release` runs were started by hand on
+  that build. `make signoff` itself has not run on this RTL. The build's
+  first call stopped at the ATPG engine because it was made with an empty
+  home folder, where the machine's rustup-managed cargo finds no toolchain
+  (`runs/signoff_08_release.rst`). `make atpg` and `make signoff` need a
+  cargo that runs in the caller's environment.
 - The slice's margins are thin: setup +2.2 ps at SS and hold +0.009 ps at
-  FF in its sign-off run under `--release`.
+  FF in its sign-off run, and flat hold +4.4 ps at FF.
 - The top's ECO stage keeps new cells two sites clear of their neighbours at
-  the sides only. After repair the router has stopped three times on a
+  the sides only. After repair the router has stopped four times on a
   flip-flop's SI pin with no access point (DRT-1231), once in the
-  development build and twice on the present RTL, with no new cell near it.
-  The ECO rule now runs the stage again with that flip-flop's nets
-  rerouted. Run by hand with the pin listed, the stage routed to 0
-  violations, but the rule's retry has not run in a build.
+  development build and three times on the present RTL, with no new cell
+  near it. The cause is not known. The ECO rule then runs the stage again
+  with that flip-flop's nets rerouted, which in the release build routed
+  to 0 violations on the second run and cost 21 minutes.
 - The supply points of both `signoff/*.toml` files are printed by
   `scripts/slice_power_sources.tcl` and `scripts/top_power_sources.tcl` from
   the final databases and committed. Nothing checks that they match the
@@ -162,9 +157,9 @@ applies:
   and across the top's outputs is therefore judged by sign-off and flat
   timing, not by the views alone (`runs/top_11_flat_hold.rst`,
   `doc/integration.rst`).
-- Stuck-at results exist for both final netlists: slice 98.12% test
-  coverage (6,501 patterns, four of them simulated through the chains), top
-  with its slices as black boxes 95.97% (555 patterns, 81.62% fault
+- Stuck-at results exist for both final netlists: slice 98.24% test
+  coverage (6,577 patterns, four of them simulated through the chains), top
+  with its slices as black boxes 94.91% (570 patterns, 80.46% fault
   coverage). None of the top's patterns of this build has been simulated
   through its chains (`make atpg-top-sim` is outside `make signoff`). The
   engine (`scripts/atpg`) is the project's own around the network and SAT
