@@ -103,6 +103,14 @@ only lock, frozen, antenna, rebuilt and faults were not applicable (the
 clone has no lock beside it), and the slice's also had no hardened level
 to check.
 
+``make signoff`` was then run in the same clone at commit ``14fe051``,
+which adds the recorded figures and the documents. Every flow stage was up
+to date, so it ran only the steps of ``scripts/signoff_build``: both levels'
+sign-off runs under ``--release`` (SIGNOFF PASS, 28 and 29 checks passed,
+530 s and 1,220 s) and every own check, each of which passed, in 2,334 s.
+Its peak-workload table, IR maps and pictures equal those committed with
+this record, apart from the commit named in the table's first line.
+
 Figures
 -------
 
@@ -187,9 +195,9 @@ Scan). The slice alone needs 270.2 ps at SS and 164.0 ps at FF.
 What was not done
 -----------------
 
-The build is one ``make signoff-record`` called twice in one clone, as
-described above, and the release runs were started by hand after it, so
-``make signoff`` itself, with ``--release`` in the build, was not run. The
+The layout comes from one ``make signoff-record`` called twice in one
+clone, as described above, and ``make signoff`` ran only on its finished
+stages, so no single call has built this RTL from a clean checkout. The
 slice's sign-off hold at FF is +0.009 ps, on ``up_data[88]`` into
 ``input_data[88]``, and flat timing puts the least hold at +4.4 ps on the
 inputs of a stall store register file. ``make atpg-top-sim`` was not run,

@@ -23,7 +23,7 @@ red.
 |---|---|---|---|
 | 1.0 | `e3fafcd` | clean `make signoff` (`runs/signoff_01_clean.rst`) | SIGNOFF PASS at both levels |
 | 1.0.1 | `9afa5ac` | `make signoff` from a fresh clone, 2 h 21 min (`runs/signoff_04_release.rst`) | SIGNOFF PASS at both levels under `--release` |
-| 1.1 | `370d2c0` | `make signoff-record` from a fresh clone, then `signoff run --release` of both levels (`runs/signoff_08_release.rst`) | SIGNOFF PASS at both levels under `--release` |
+| 1.1 | `370d2c0` | `make signoff-record` from a fresh clone, then `make signoff` on its stages at `14fe051` (`runs/signoff_08_release.rst`) | SIGNOFF PASS at both levels under `--release` |
 
 Release 1.0.1 gives the top's Liberty views the whole clock latency to the
 registers, the slices' own insertion included (`doc/integration.rst`,
@@ -132,13 +132,14 @@ timing and power figures that rest on it are estimates, and the views say so.
 None stands in `signoff/pending`. Known limits, each written down where it
 applies:
 
-- Release 1.1 was built with `make signoff-record`, since the top's
-  figures had moved, and its two `--release` runs were started by hand on
-  that build. `make signoff` itself has not run on this RTL. The build's
-  first call stopped at the ATPG engine because it was made with an empty
-  home folder, where the machine's rustup-managed cargo finds no toolchain
-  (`runs/signoff_08_release.rst`). `make atpg` and `make signoff` need a
-  cargo that runs in the caller's environment.
+- Release 1.1 was laid out by `make signoff-record` from a fresh clone,
+  since the top's figures had moved, and `make signoff` then passed in the
+  same clone on its finished stages. No single call has built this RTL
+  from a clean checkout: the first call stopped at the ATPG engine because
+  it was made with an empty home folder, where the machine's
+  rustup-managed cargo finds no toolchain, and the second reused the
+  slice's stages (`runs/signoff_08_release.rst`). `make atpg` and `make
+  signoff` need a cargo that runs in the caller's environment.
 - The slice's margins are thin: setup +2.2 ps at SS and hold +0.009 ps at
   FF in its sign-off run, and flat hold +4.4 ps at FF.
 - The top's ECO stage keeps new cells two sites clear of their neighbours at
@@ -227,8 +228,8 @@ SIGNOFF PASS signs a level off. `make model` also needs Debian's `rumur`.
 Every stage writes its database under `build/`, and a stage is redone when
 the content of one of its inputs changes.
 
-CI took 10.7 minutes on a fresh clone of commit `b3e3762` at `nice` 19
-beside the top's ECO stage of `runs/signoff_07_release_claims.rst`. The steps
+CI took 8.6 minutes on a fresh clone of commit `14fe051` with an empty home
+folder, at `nice` 5 on an otherwise idle machine. The steps
 below were timed on a fresh clone of commit `1d79343`, on a slower machine
 (`runs/signoff_03_build_time.rst`, CI by step):
 
